@@ -192,17 +192,50 @@ foreach inst [$block getInsts] {
 report [expr {$plain_flops == 0 && $scan_flops > 0}] "every flop is a scan flop ($scan_flops SDFH, $plain_flops others)"
 report [expr {$loose_enables == 0}] "SE of every scan flop and clock gate ($gates) is driven from scan_en ($loose_enables not)"
 
-# Chains are stitched after placement; until then the outputs are tied
-set stitched 0
+# Trace each chain back from scan_out to scan_in through the buffers and
+# inverters that repair added
+set on_chain {}
 foreach index {0 1} {
     set net [[$block findBTerm "scan_out\[$index\]"] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            incr stitched
+    set length 0
+    set start ""
+    while {$net ne "NULL"} {
+        set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+        if {"scan_in\[$index\]" in $ports} {
+            set start scan_in
+            break
+        }
+        set source NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source $iterm
+            }
+        }
+        if {$source eq "NULL"} {
+            break
+        }
+        set inst [$source getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            if {[dict exists $on_chain [$inst getName]]} {
+                break
+            }
+            dict set on_chain [$inst getName] $index
+            incr length
+            set net [[$inst findITerm SI] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
         }
     }
+    report [expr {$start eq "scan_in" && $length > 0}] "chain $index runs from scan_in\[$index\] to scan_out\[$index\] ($length flops)"
+    set chain_length($index) $length
 }
-puts "check_floorplan: note  $stitched of 2 scan chains end on a scan flop"
+report [expr {[dict size $on_chain] == $scan_flops}] "every scan flop is on a chain ([dict size $on_chain] of $scan_flops)"
+set longer [expr {max($chain_length(0), $chain_length(1))}]
+set shorter [expr {min($chain_length(0), $chain_length(1))}]
+report [expr {$longer - $shorter <= 0.01 * $longer + 1}] "chains are balanced within 1% ($shorter and $longer flops)"
 
 if {$failures} {
     puts "check_floorplan: $failures checks failed"

@@ -42,6 +42,7 @@ export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M3 M5
 export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TILE_FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/gate.tcl
 

@@ -27,7 +27,7 @@ TILE_RTL = $(TILE_ROOT)/rtl/ymir_pkg.vh $(TILE_ROOT)/rtl/lib/clock_gate.v \
 TILE_SDC = $(TILE_ROOT)/constraints/ymir_tile.sdc
 TILE_SYNTH_INPUTS = $(TILE_RTL) $(TILE_SDC)
 TILE_FLOORPLAN_INPUTS = $(TILE_FLOW)/scan_replace.tcl $(TILE_FLOW)/pdn.tcl
-TILE_PLACE_INPUTS = $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/place_repair.tcl $(TILE_FLOW)/gate.tcl \
+TILE_PLACE_INPUTS = $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/scan_stitch.tcl $(TILE_FLOW)/place_repair.tcl $(TILE_FLOW)/gate.tcl \
 	$(TILE_FLOW)/setrc.tcl
 TILE_CTS_INPUTS = $(TILE_FLOW)/post_cts.tcl
 TILE_ABSTRACT_INPUTS = $(TILE_FLOW)/abstract.tcl $(TILE_SDC)
@@ -82,7 +82,7 @@ tile-final: tile-route
 	$(call tile_stage,final,route,Finishing,,do-finish do-gds,6_final.odb)
 	@cp $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/final.gds
 
-# Write each corner's timing view in a session of its own, since with both
+# Write each corner's timing view in a session of its own, since with several
 # corners loaded the fast view takes the slow clock-to-output delays.
 tile-abstract: tile-final
 	@hash=$$(cat $(TILE_WORK)/final.stamp $(TILE_ABSTRACT_INPUTS) | sha256sum | cut -c1-32); \
@@ -90,9 +90,9 @@ tile-abstract: tile-final
 		echo "tile-abstract: inputs unchanged"; \
 	else \
 		rm -f $(TILE_WORK)/abstract.stamp; \
-		for corner in slow fast; do \
+		for corner in slow fast typical; do \
 			echo "tile-abstract: writing the $$corner view"; \
-			key=$$(echo $$corner | tr a-z A-Z)_LIB_FILES; \
+			case $$corner in slow) key=SLOW_LIB_FILES;; fast) key=FAST_LIB_FILES;; *) key=TC_NLDM_LIB_FILES;; esac; \
 			libs=$$($(TILE_ORFS) print-$$key | sed -n "s/^$$key: //p"); \
 			TILE_CORNER=$$corner TILE_LIBS="$$libs" TILE_WORK=$(TILE_WORK) YMIR_TILE_SDC=$(TILE_SDC) \
 				TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
@@ -120,6 +120,20 @@ tile-check-test: tile-place
 		{ cat $(TILE_WORK)/check_util75.log; echo "tile-check-test: FAIL, the check stopped for another reason"; exit 1; }
 	@grep "FAIL" $(TILE_WORK)/check_util75.log
 	@echo "tile-check-test: ok, the check refused the 75% floorplan"
+	@echo "tile-check-test: checking a placed tile with one scan chain cut"
+	@CHECK_SOURCE=$(TILE_WORK)/place.odb CHECK_BROKEN=$(TILE_WORK)/broken_chain.odb \
+		openroad -no_init -threads 1 -exit $(TILE_ROOT)/tests/cases/broken_chain/break.tcl \
+		> $(TILE_WORK)/broken_chain.log 2>&1 || { cat $(TILE_WORK)/broken_chain.log; exit 1; }
+	@if CHECK_ODB=$(TILE_WORK)/broken_chain.odb CHECK_CONFIG=$(TILE_FLOW)/config.mk \
+		openroad -no_init -threads 1 -exit $(TILE_ROOT)/scripts/check_floorplan.tcl \
+		> $(TILE_WORK)/check_broken_chain.log 2>&1; then \
+		cat $(TILE_WORK)/check_broken_chain.log; \
+		echo "tile-check-test: FAIL, the check passed a cut chain"; exit 1; \
+	fi
+	@grep -q "FAIL  chain 0 runs from" $(TILE_WORK)/check_broken_chain.log || \
+		{ cat $(TILE_WORK)/check_broken_chain.log; echo "tile-check-test: FAIL, the check stopped for another reason"; exit 1; }
+	@grep "FAIL" $(TILE_WORK)/check_broken_chain.log
+	@echo "tile-check-test: ok, the check refused the cut chain"
 
 tile-picture: tile-place
 	QT_QPA_PLATFORM=offscreen TILE_ODB=$(TILE_WORK)/place.odb TILE_IMAGE=$(TILE_ROOT)/runs/ymir_tile-place.png \
