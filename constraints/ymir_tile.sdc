@@ -31,13 +31,15 @@ if {![info exists ::ymir_tile_no_driver]} {
 set_load 10 [all_outputs]
 
 # Port budgets
-# The top keeps 85% of the period before a tile input and 75% after a tile
-# output. The tile needs more on its outputs because the scan flops have only
-# QN, so every output register drives its port through an inverter.
+# The top keeps 80% of the period before a tile input and 75% after a tile
+# output. An input at 85% left too short a window for the hold buffers that a
+# fast input needs at FF. The tile needs more on its outputs because the scan
+# flops have only QN, so every output register drives its port through an
+# inverter.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max [expr {0.85 * $period}] $inputs
+set_input_delay {*}$outside -max [expr {0.80 * $period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max [expr {0.75 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

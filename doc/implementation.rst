@@ -50,12 +50,20 @@ Port budgets
 
 Every tile input is registered at the port and every output comes from a
 register, so the paths between two tiles spend most of the period in the
-top. The top is given 85% of the period before a tile input (944 ps) and
+top. The top is given 80% of the period before a tile input (889 ps) and
 75% after a tile output (833 ps). Outputs keep more time inside the tile
 because the scan flip-flop has only an inverted output, which costs an
 inverter and a buffer on every output. Minimum delays are 0, the driver is
 ``BUFx2_ASAP7_75t_R`` and the load 10 fF. The shift mode uses the same
 fractions of 10 ns (``runs/06-tile-budgets.rst``).
+
+The input share was first 85%. With a minimum delay of 0, a port register's
+input then needs about 50 ps of hold buffering at FF, which is about 80 ps
+at SS, and the setup window at SS left only 60 ps, so hold repair inserted
+nothing and 210 inputs missed hold by up to 50 ps
+(``runs/08-tile-signoff-1.rst``). The top's paths into a tile are timed
+against the tile's Liberty view, which carries the hold buffers, and had far
+more than 5% of the period to spare at placement.
 
 Flow settings
 ~~~~~~~~~~~~~
@@ -142,7 +150,8 @@ each stage in ``build/ymir_led/results/asap7/ymir_led/base``.
    * - ``make top-image``
      - ``runs/ymir_led-place.png``
    * - ``make top-bumps``
-     - ``build/ymir_led/power_sources.toml``, the bumps for sign-off
+     - ``signoff/ymir_led.power.toml``, the bumps for sign-off, which the
+       sign-off configuration includes
 
 The tile's views come from ``make tile-abstract`` in ``build/ymir_tile``.
 To run the top before they exist, give another folder that holds

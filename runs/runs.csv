@@ -17,3 +17,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 03-top-tile-views,top,place,-32.1,-876,0.8,,,36075,5801,routed tile's abstract; no repair after legalization
 03-top-tile-views,top,place,-5.1,-7.8,0.8,,,36075,5801,setup repair after legalization
 07-tile-route-2,tile,final,-0.23,-0.41,,0,0,,,2.7 um straps; 210 hold misses in the flow's report; route 2775 s on 8 threads
+08-tile-signoff-1,tile,signoff,6.1,0.0,-50.4,0,0,,5358,24 checks passed; hold at 210 port registers; scan ports unstitched; drop 0.17%; 5.76 mW
