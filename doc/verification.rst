@@ -437,7 +437,8 @@ one Verilator build of the RTL on this machine and add up to about
      - 2.2
    * - ``+test=resets +seed=3``
      - ``stages``
-     - each reset in mid-traffic, then reconfiguration and a short decode
+     - each reset in mid-traffic, a core reset released with ``scan_mode``
+       low and then high, then reconfiguration and a short decode
      - 2.9
    * - ``+test=reset_apb +seed=4``
      - ``latency``
@@ -516,8 +517,8 @@ testbench keeps the value that it must read, or the two values that it
 may read after an access that presetn cut short, and every read settles
 it.
 
-The resets run has three parts, each with its reset at a random time and
-at the minimum length of 40 ns.
+The resets run has four parts. The first three assert their reset at a
+random time, and every reset lasts at least the minimum of 40 ns.
 
 1. ``core_rst_n`` alone, while vectors, beats and latents are in flight.
    Writes of STAGE_VECTORS go on through the reset and must all be
@@ -529,6 +530,13 @@ at the minimum length of 40 ns.
    served. ENABLE is then cleared and a write to STAGE_VECTORS is cut by
    presetn in one of its first four cycles.
 3. Both resets, overlapping, during configuration writes.
+4. ``core_rst_n`` alone with ENABLE at 0, released 0.1 ns after a
+   ``core_clk`` edge, first with ``scan_mode`` low and then with it high.
+   With ``scan_mode`` low, ``bs_ready`` is still low after the first edge
+   that follows the release and high after the second. With ``scan_mode``
+   high, the synchronizer is bypassed, so ``bs_ready`` falls and rises
+   with ``core_rst_n`` between edges. ``scan_mode`` returns to 0 four
+   edges after the release.
 
 After each core reset the registers are read at their reset values, the
 configuration is written again and a short decode from the first vector

@@ -1103,6 +1103,55 @@ module ymir_led_tb;
             probe_check(value, context_text);
     endtask
 
+    // Core reset released with scan_mode low, then high
+
+    task automatic scan_mode_reset();
+        $display("core_rst_n released through the synchronizer, then with scan_mode high");
+
+        // Time each release 0.1 ns after a core_clk edge to see bs_ready between edges
+        @(posedge core_clk);
+        #(DRIVE_NS);
+        assert_core_reset();
+        #(RESET_NS);
+        @(posedge core_clk);
+        #(DRIVE_NS);
+        release_core_reset();
+        #(DRIVE_NS);
+        if (bs_ready !== 1'b0)
+            fail("bs_ready rose with core_rst_n while scan_mode was low");
+        @(posedge core_clk);
+        #(DRIVE_NS);
+        if (bs_ready !== 1'b0)
+            fail("bs_ready rose one core_clk edge after core_rst_n was released");
+        @(posedge core_clk);
+        #(DRIVE_NS);
+        if (bs_ready !== 1'b1)
+            fail("bs_ready is not high two core_clk edges after core_rst_n was released");
+
+        // Bypass the synchronizer
+        scan_mode = 1'b1;
+        @(posedge core_clk);
+        #(DRIVE_NS);
+        assert_core_reset();
+        #(DRIVE_NS);
+        if (bs_ready !== 1'b0)
+            fail("bs_ready did not fall with core_rst_n while scan_mode was high");
+        #(RESET_NS);
+        @(posedge core_clk);
+        #(DRIVE_NS);
+        release_core_reset();
+        #(DRIVE_NS);
+        if (bs_ready !== 1'b1)
+            fail("bs_ready did not rise with core_rst_n while scan_mode was high");
+
+        // Lower scan_mode only once the synchronizer has released too, to avoid a reset pulse
+        repeat (4) @(posedge core_clk);
+        #(DRIVE_NS);
+        scan_mode = 1'b0;
+        repeat (4) @(posedge pclk);
+        check_reset_values("after core reset with scan_mode high");
+    endtask
+
     // Resets in mid-traffic
 
     task automatic test_resets();
@@ -1165,6 +1214,9 @@ module ymir_led_tb;
         end
         repeat (4) @(posedge pclk);
         check_reset_values("after both resets");
+
+        // Core reset with and without the synchronizer
+        scan_mode_reset();
 
         // Short decode after both resets
         run_ops(0, first);
