@@ -91,5 +91,51 @@ signoff: tile-final tile-abstract top-final xcheck
 	$(SIGNOFF) run signoff/ymir_tile.toml -j 8 --out $(BUILD)/signoff/ymir_tile
 	$(SIGNOFF) run signoff/ymir_led.toml -j 8 --out $(BUILD)/signoff/ymir_led
 
+# Own checks of the layout targets that sign-off does not measure
+TARGETS_WORK := $(BUILD)/targets
+TARGETS_TILE_DB ?= $(BUILD)/ymir_tile/final.odb
+TARGETS_TOP_DB ?= $(BUILD)/ymir_led/results/asap7/ymir_led/base/6_final.odb
+TARGETS_RUN = openroad -no_init -no_splash -exit -threads 1
+
+.PHONY: targets targets-test
+
+targets: tile-final top-final
+	@status=0; \
+	TARGETS_LEVEL=tile TARGETS_DB=$(TARGETS_TILE_DB) $(TARGETS_RUN) scripts/check_targets.tcl || status=1; \
+	TARGETS_LEVEL=top TARGETS_DB=$(TARGETS_TOP_DB) TARGETS_TILE_DB=$(TARGETS_TILE_DB) \
+		$(TARGETS_RUN) scripts/check_targets.tcl || status=1; \
+	exit $$status
+
+# The check must refuse a tile swapped to SLVT and a top with one wide channel
+targets-test:
+	@mkdir -p $(TARGETS_WORK)
+	@echo "targets-test: tile with its RVT cells swapped to SLVT"
+	@TARGETS_LEVEL=tile TARGETS_DB=$(TARGETS_TILE_DB) $(TARGETS_RUN) scripts/check_targets.tcl \
+		> $(TARGETS_WORK)/tile.log 2>&1; grep -q "ok    SLVT" $(TARGETS_WORK)/tile.log || \
+		{ cat $(TARGETS_WORK)/tile.log; echo "targets-test: FAIL, the source tile does not pass SLVT"; exit 1; }
+	@TARGETS_SOURCE=$(TARGETS_TILE_DB) TARGETS_BROKEN=$(TARGETS_WORK)/slvt.odb \
+		$(TARGETS_RUN) tests/cases/targets_slvt/to_slvt.tcl > $(TARGETS_WORK)/slvt_edit.log 2>&1 || \
+		{ cat $(TARGETS_WORK)/slvt_edit.log; echo "targets-test: FAIL, the SLVT edit did not run"; exit 1; }
+	@TARGETS_LEVEL=tile TARGETS_DB=$(TARGETS_WORK)/slvt.odb $(TARGETS_RUN) scripts/check_targets.tcl \
+		> $(TARGETS_WORK)/slvt.log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "FAIL  SLVT" $(TARGETS_WORK)/slvt.log; then \
+		cat $(TARGETS_WORK)/slvt.log; echo "targets-test: FAIL, the SLVT tile was not refused (exit $$status)"; exit 1; fi
+	@grep "FAIL" $(TARGETS_WORK)/slvt.log
+	@echo "targets-test: ok, the check refused the SLVT tile"
+	@echo "targets-test: top with a 15 um channel west of the last column"
+	@TARGETS_LEVEL=top TARGETS_DB=$(TARGETS_TOP_DB) TARGETS_TILE_DB=$(TARGETS_TILE_DB) \
+		$(TARGETS_RUN) scripts/check_targets.tcl > $(TARGETS_WORK)/top.log 2>&1; \
+	if [ $$? -gt 1 ] || grep -q "over 12 um: .* between columns" $(TARGETS_WORK)/top.log; then \
+		cat $(TARGETS_WORK)/top.log; echo "targets-test: FAIL, the source top already has a wide channel between columns"; exit 1; fi
+	@TARGETS_SOURCE=$(TARGETS_TOP_DB) TARGETS_BROKEN=$(TARGETS_WORK)/wide_channel.odb \
+		$(TARGETS_RUN) tests/cases/targets_wide_channel/open_channel.tcl > $(TARGETS_WORK)/channel_edit.log 2>&1 || \
+		{ cat $(TARGETS_WORK)/channel_edit.log; echo "targets-test: FAIL, the channel edit did not run"; exit 1; }
+	@TARGETS_LEVEL=top TARGETS_DB=$(TARGETS_WORK)/wide_channel.odb TARGETS_TILE_DB=$(TARGETS_TILE_DB) \
+		$(TARGETS_RUN) scripts/check_targets.tcl > $(TARGETS_WORK)/channel.log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "over 12 um: 15.00 um, between columns" $(TARGETS_WORK)/channel.log; then \
+		cat $(TARGETS_WORK)/channel.log; echo "targets-test: FAIL, the wide channel was not refused (exit $$status)"; exit 1; fi
+	@grep "FAIL\|over 12 um" $(TARGETS_WORK)/channel.log
+	@echo "targets-test: ok, the check refused the wide channel"
+
 -include flow/ymir_tile/flow.mk
 -include flow/ymir_led/flow.mk
