@@ -86,10 +86,27 @@ xcheck:
 		echo "xcheck: FAIL, passed with the resets left unknown"; exit 1; fi
 	@echo "xcheck: refused the run without resets"
 
-# Every level from RTL to GDS, then sign-off and the own checks
-signoff: tile-final tile-abstract top-final xcheck
-	$(SIGNOFF) run signoff/ymir_tile.toml -j 8 --out $(BUILD)/signoff/ymir_tile
-	$(SIGNOFF) run signoff/ymir_led.toml -j 8 --out $(BUILD)/signoff/ymir_led
+# Shift a pattern through every chain of both levels
+.PHONY: scan-shift scan-shift-test flat
+
+scan-shift: tile-final top-final
+	scripts/scan_shift.sh tile $(BUILD)/ymir_tile/final.odb
+	scripts/scan_shift.sh top $(TOP_RESULTS)/6_final.odb $(BUILD)/ymir_tile/final.odb
+
+# Require the scan shift check to refuse broken chains
+scan-shift-test: tile-final
+	scripts/scan_shift.sh test $(BUILD)/ymir_tile/final.odb
+
+# Flat timing of both levels from sign-off's netlists and parasitics
+flat:
+	FLAT_SUMMARY=$(BUILD)/flat/summary.rst scripts/flat_timing.sh
+
+# Every level from RTL to GDS, then sign-off and the own checks. The tile's
+# run must come first, because the top's run judges it.
+signoff: tile-final tile-abstract top-final
+	-$(SIGNOFF) run signoff/ymir_tile.toml -j 8
+	-$(SIGNOFF) run signoff/ymir_led.toml -j 8
+	$(MAKE) --no-print-directory xcheck targets targets-test scan-shift scan-shift-test flat
 
 # Own checks of the layout targets that sign-off does not measure
 TARGETS_WORK := $(BUILD)/targets

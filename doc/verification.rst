@@ -629,3 +629,173 @@ enter over about 60 cycles while the first vectors of the stage wait for
 them. With STAGE_VECTORS at 256, this caps the workload near 840 vectors
 per kcycle. The peak case crosses one stage boundary at vector 256, which
 gives its 941.
+
+Scan shift simulation
+---------------------
+
+The scan shift simulation shifts a pattern through every scan chain of a
+level's netlist and checks that each ``scan_out`` gives it back after
+exactly the length of its chain. You run it from the project root:
+
+.. code-block:: sh
+
+   scripts/scan_shift.sh tile
+   scripts/scan_shift.sh top
+   scripts/scan_shift.sh test
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - netlists
+   * - ``scan_shift.sh tile [TILE]``
+     - the tile, by default ``build/ymir_tile/final.odb``
+   * - ``scan_shift.sh top [TOP [TILE]]``
+     - the top, by default ``build/ymir_led/final.odb``, with the tile's
+       netlist as the model of all 16 tile macros
+   * - ``scan_shift.sh test [TILE]``
+     - broken copies of the tile netlist, each of which must be refused
+
+An argument may be a database (``.odb``) or a netlist (``.v``). The
+environment variables ``SCAN_TILE`` and ``SCAN_TOP`` replace the default
+sources, ``SCAN_BUILD`` the run folder (``build/scan``), ``SCAN_TIMEOUT``
+the limit of the simulation in seconds (1800) and ``SCAN_SIMULATOR`` the
+simulator (``verilator`` or ``icarus``).
+
+Netlist and models
+~~~~~~~~~~~~~~~~~~
+
+OpenROAD writes the netlist from the database without the fill, tap and
+decap cells, which have no function. Yosys builds the cell models from the
+typical Liberty files of the LVT, RVT and SLVT libraries of the kit, and
+the script adds a model of each clock gate that the netlist uses, because
+the Liberty reader leaves them out. The clock gate model latches ENA or SE
+while CLK is low and gives CLK and the latched value at GCLK. The netlist
+and the Verilator build are made again only when their inputs change.
+
+Verilator builds the bench with 4 jobs. At the top, the tile is compiled
+once as a hierarchical block and serves all 16 instances, which keeps the
+build to a few minutes. Icarus is four-state, so it also fails a chain
+whose ``scan_out`` is unknown after the flush, but it takes about 90 s for
+the tile and much longer for the top.
+
+Bench
+~~~~~
+
+The bench holds ``scan_en`` and ``scan_mode`` at 1 and ``core_rst_n`` and
+``presetn`` released. With ``scan_mode`` high the reset synchronizers pass
+the raw resets, so no flop is held in reset during the shift.
+``core_clk`` and ``pclk`` run together at 100 MHz. In every cycle the
+bench drives the next bit of an independent pseudo-random pattern into
+each ``scan_in`` and random values on every other input, and it samples
+every ``scan_out`` before the rising edge. The run lasts as many cycles as
+the longest chain plus 272.
+
+Before the run, the chains are traced in the netlist from each
+``scan_out`` back to a ``scan_in``, through buffers, inverters, scan flops
+from QN to SI and, at the top, the tile macros. The trace gives the
+length of each chain and its number of inversions. SDFH has only a QN
+output, so a chain of odd length returns its pattern inverted.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - passes when
+   * - pattern
+     - ``scan_out`` repeats the pattern of its own ``scan_in`` at exactly
+       one delay, over at least the last 256 cycles, with no unknown value
+   * - length
+     - the delay equals the number of scan flops that the trace counts
+   * - polarity
+     - the pattern comes back inverted exactly when the chain has an odd
+       number of inversions
+   * - tiles
+     - at the top, chain 2t + j passes through chain j of tile t and no
+       other tile
+   * - coverage
+     - the lengths add up to the scan flops of the level, so that every
+       scan flop is on a chain. At the top these are its own scan flops
+       and 16 times those of the tile
+
+The script prints each chain's length and PASS or FAIL as it goes, and ends
+with a line such as ``ymir_led: 36 passed, 0 failed``. It exits non-zero
+on any failed check, and also on a missing file, a tool error, a bench
+that does not build, a simulation that stops early or a run past
+``SCAN_TIMEOUT``.
+
+Broken inputs
+~~~~~~~~~~~~~
+
+``scan_shift.sh test`` traces the tile netlist, writes broken copies of it
+and requires each run to fail for its own reason. It ends with
+``scan-shift-test: 4 passed, 0 failed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input
+     - required failure
+   * - ``cut``
+     - SI of the middle flop of chain 0 taken from the flop's own D net
+     - chain 0 never repeats its pattern
+   * - ``skip``
+     - SI of the middle flop of chain 1 taken from the QN two stages back
+     - the lengths add up to one flop fewer than the tile holds
+   * - ``timeout``
+     - the ``skip`` bench with a limit of 1 ms
+     - the simulation is stopped
+   * - ``missing``
+     - no netlist
+     - the file is missing
+
+Results
+~~~~~~~
+
+The runs below were made on databases taken from the flow while it was
+being rebuilt, with Verilator. The final top database did not exist yet,
+so the top was run as placed, with its chains 32 to 34 stitched, and with
+the routed tile as the model of its tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and database
+     - chain lengths
+     - result
+     - build
+     - shift
+   * - tile, placed and stitched
+     - 2313, 2314
+     - 3 passed, 0 failed
+     - 102 s
+     - 0.2 s
+   * - tile, after clock tree synthesis
+     - 2313, 2314
+     - 3 passed, 0 failed
+     - 112 s
+     - 0.2 s
+   * - tile, routed (``final.odb``)
+     - 2313, 2314
+     - 3 passed, 0 failed
+     - 97 s
+     - 0.2 s
+   * - top, placed, with the routed tile
+     - 2313 and 2314 in each tile, 3866, 3866, 83
+     - 36 passed, 0 failed
+     - 163 s
+     - 7 s
+   * - broken inputs, from the routed tile
+     -
+     - 4 passed, 0 failed
+     - 203 s in all
+     -
+
+Icarus gave the same lengths and polarities on the tile after clock tree
+synthesis (90 s of simulation). On the top it shifted about 1,000 cycles in
+15 minutes and was stopped, so the top has been checked with Verilator
+alone.
