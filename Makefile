@@ -45,10 +45,10 @@ ci:
 ci-function:
 	@set -o pipefail; { \
 	echo "ci-function: model" && $(MAKE) --no-print-directory check-model && \
-	echo "ci-function: top bench and mutants" && \
-	$(SIGNOFF) run signoff/ymir_led.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci-ymir_led && \
-	echo "ci-function: tile bench" && \
-	$(SIGNOFF) run signoff/ymir_tile.toml --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci-ymir_tile && \
+	echo "ci-function: top bench, coverage and mutants" && \
+	$(SIGNOFF) run signoff/ymir_led.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci-ymir_led && \
+	echo "ci-function: tile bench and coverage" && \
+	$(SIGNOFF) run signoff/ymir_tile.toml --only lock,design,bench,coverage -j 6 --out $(BUILD)/signoff/ci-ymir_tile && \
 	echo "ci-function: 3 passed, 0 failed"; } > $(BUILD)/ci/function.log 2>&1 || \
 	{ echo "ci-function: failed"; tail -30 $(BUILD)/ci/function.log; exit 1; }
 

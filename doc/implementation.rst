@@ -363,21 +363,33 @@ within 5% of the period or 30 ps of the mean arrival at every corner, so
 the top's tree must reach each tile's clock pin earlier than the
 top's own registers by the tile's mean insertion delay.
 
-The clock tree stage has not been run yet. It is to build the tree as
-follows.
+The stock tree builder did not serve this floorplan. It put the 214 clock
+gates on a tree of their own, clustered them over up to 272 um, and then
+added delay buffers to balance that tree against the free registers. With
+the clock pin on the west edge it gave 404 to 835 ps of latency and 431 ps
+of skew at SS before any repair (``runs/10-top-clock.rst``). The top's
+tree is therefore built in three steps.
 
-1. The tile's timing views carry its insertion delay as the macro's clock
-   tree path, so the tree builder, run without ``-no_insertion_delay``,
-   balances each tile's clock pin against the top's registers with that
-   delay subtracted.
-2. The tree is estimated on M5 (``set_wire_rc -clock -layer M5``).
-3. After the tree, ``post_cts.tcl`` reads the SDC again, so that the port
-   budgets count from the mean arrival, and reports the latency at each
-   tile's clock pin and at the top's registers before repair.
-4. Where a tile's pin plus its insertion delay lands more than 30 ps before
-   the top's mean at either corner, a delay buffer is put on that tile's
-   clock pin with ``insert_buffer -load_pins`` before timing repair. Where
-   it lands later, the tile's pin is driven from a buffer nearer the root.
+1. ``clock_tree.tcl`` (``PRE_CTS_TCL``) builds a trunk. ``core_clk``
+   enters on the south edge in the middle channel, is buffered at the pin
+   and taken up the channel to the centre of the spine. From there the
+   trunk splits in halves down to the eight tile columns, with the same
+   buffers and the same wire length on every path and a repeater on any
+   branch longer than ``YMIR_TRUNK_REPEAT_UM`` (60 um). Each column's tap
+   drives its two tile clock pins, a chain of
+   ``YMIR_REGISTER_CLOCK_LEAD`` buffers to the column's free registers and
+   a chain of ``YMIR_GATE_CLOCK_LEAD`` buffers to its clock gates. Every
+   register and clock gate goes to the column nearest to it.
+2. The stock step then builds the trees below the taps and behind each
+   clock gate, and the ``pclk`` tree. The hook passes it the nets through
+   ``CTS_ARGS``, because the tree builder fails when it is called twice in
+   one session.
+3. ``clock_balance.tcl`` (``POST_CTS_TCL``) measures every branch at SS as
+   the mean arrival at its registers, counting a tile's pin with the tile's
+   mean insertion delay from its slow view. Each branch that ends early
+   gets whole delay buffers at its head, in two passes against the latest
+   branch. ``clock_report.tcl`` then prints the arrivals at the registers,
+   at the port registers and at the tiles' clock pins.
 
 Constraints
 ~~~~~~~~~~~

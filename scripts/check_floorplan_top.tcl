@@ -164,7 +164,7 @@ if {$intruders} {
 # Pin sides by prefix, and pin layers
 set sides {
     par_ west bs_ west lat_ east apb_ south scan_ north
-    core_clk west core_rst_n west pclk south presetn south
+    core_clk south core_rst_n west pclk south presetn south
 }
 set allowed_layers {M4 M5 M6 M7}
 set wrong_side 0
@@ -217,14 +217,19 @@ if {!$wrong_layer} {
     pass "every port on [join $allowed_layers {, }]"
 }
 
-# The clock and reset enter at the spine
-foreach name {core_clk core_rst_n} {
-    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
-    if {[$box yMin] < $south_top || [$box yMax] > $north_bottom} {
-        fail "$name is not at the spine"
-    } else {
-        pass "$name enters at the spine"
-    }
+# The reset enters at the spine, the clock in the middle channel
+set box [[lindex [[$block findBTerm core_rst_n] getBPins] 0] getBBox]
+if {[$box yMin] < $south_top || [$box yMax] > $north_bottom} {
+    fail "core_rst_n is not at the spine"
+} else {
+    pass "core_rst_n enters at the spine"
+}
+set box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+if {![dict exists $rights 3] || ![dict exists $lefts 4] ||
+    [$box xMin] < [lindex [dict get $rights 3] 0] || [$box xMax] > [lindex [dict get $lefts 4] 0]} {
+    fail "core_clk is not in the middle channel"
+} else {
+    pass "core_clk enters in the middle channel"
 }
 
 # Routing layers

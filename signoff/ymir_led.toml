@@ -1,4 +1,4 @@
-include = "signoff/ymir_led.limits.toml"
+include = ["signoff/ymir_led.limits.toml", "signoff/ymir_led.power.toml"]
 design = "designs/ymir_led.json"
 patience = 4
 
@@ -19,7 +19,36 @@ sdc = ["constraints/ymir_led.shift.sdc"]
 name = "ymir_tile"
 lef = "build/ymir_tile/ymir_tile.lef"
 gds = "build/ymir_tile/results/asap7/ymir_tile/base/6_final.gds"
-lib = { slow = "build/ymir_tile/ymir_tile_slow.lib", fast = "build/ymir_tile/ymir_tile_fast.lib" }
+lib = { slow = "build/ymir_tile/ymir_tile_slow.lib", typical = "build/ymir_tile/ymir_tile_typical.lib", fast = "build/ymir_tile/ymir_tile_fast.lib" }
+
+# Crossings between pclk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge.request_toggle", "bridge.acknowledge_toggle"]
+reason = "the APB request and its acknowledge are single toggles, each taken through two flip-flops in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.request_address", "bridge.request_wdata", "bridge.request_write"]
+reason = "held in pclk from the request toggle until the acknowledge returns, and taken in core_clk only on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.core_rdata", "bridge.core_error"]
+reason = "held in core_clk from the acknowledge toggle until the next request, and taken in pclk only on the synchronized acknowledge toggle"
+
+# Resets, each released through a synchronizer in both domains
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["resets.core_sync.first_stage", "resets.core_sync.second_stage", "resets.core_to_apb.first_stage"]
+reason = "core_rst_n is asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["resets.apb_sync.first_stage", "resets.apb_sync.second_stage", "resets.apb_to_core.first_stage"]
+reason = "presetn is asserted asynchronously and released through a synchronizer in each domain"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

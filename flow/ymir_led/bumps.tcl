@@ -32,6 +32,7 @@ proc on_strap {boxes x y} {
 # covers 16 um of its strap, so it feeds three points along it.
 set pitch 50.0
 set out [open $::env(BUMPS_TOML) w]
+puts $out "# Bump feed points, written by flow/ymir_led/bumps.tcl (make top-bumps)"
 puts $out "\[power\]"
 foreach {net first} {VDD 25.0 VSS 50.0} {
     set boxes [straps $block $net]

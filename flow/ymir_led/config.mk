@@ -2,6 +2,7 @@
 
 YMIR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 YMIR_FLOW := $(YMIR_ROOT)/flow/ymir_led
+export YMIR_FLOW_DIR = $(YMIR_FLOW)
 
 export DESIGN_NAME = ymir_led
 export DESIGN_NICKNAME = ymir_led
@@ -16,8 +17,10 @@ export YMIR_SDC = $(SDC_FILE)
 
 # Tile views
 YMIR_TILE_VIEWS ?= $(YMIR_ROOT)/build/ymir_tile
+export YMIR_TILE_VIEWS
 export ADDITIONAL_LEFS = $(YMIR_TILE_VIEWS)/ymir_tile.lef
 export ADDITIONAL_LIBS = $(YMIR_TILE_VIEWS)/ymir_tile_slow.lib
+export ADDITIONAL_GDS = $(YMIR_TILE_VIEWS)/final.gds
 
 # Corners
 export CORNER = WC
@@ -36,7 +39,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Floorplan
 export YMIR_SPINE_UM = 30
-export YMIR_CHANNEL_UM = 4
+export YMIR_CHANNEL_UM = 6.4
 export PRE_FLOORPLAN_TCL = $(YMIR_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(YMIR_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(YMIR_FLOW)/tiles.tcl
@@ -58,6 +61,14 @@ export POST_DETAIL_PLACE_TCL = $(YMIR_FLOW)/place_finish.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree
+# The own trunk is built ahead of the stock step, and the stock step then
+# builds the trees below the trunk's taps and the pclk tree.
+export PRE_CTS_TCL = $(YMIR_FLOW)/clock_tree.tcl
+export YMIR_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
+export YMIR_TRUNK_REPEAT_UM = 60
+export YMIR_REGISTER_CLOCK_LEAD = 4
+export YMIR_GATE_CLOCK_LEAD = 1
+export YMIR_BALANCE_BUFFER_PS = 26
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(YMIR_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

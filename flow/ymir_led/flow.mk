@@ -26,24 +26,31 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile 
 	YMIR_TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) NUM_CORES=$(TOP_CORES)
 
 # Stage inputs, hashed by content
-TOP_SYNTH_INPUTS = $(TOP_FLOW)/config.mk $(TOP_ROOT)/rtl/ymir_pkg.vh \
+TOP_SYNTH_INPUTS = $(TOP_ROOT)/rtl/ymir_pkg.vh \
 	$(sort $(wildcard $(TOP_ROOT)/rtl/lib/*.v)) $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.v)) \
 	$(TOP_ROOT)/constraints/ymir_led.sdc $(TOP_TILE_FILES)
-TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/columns.tcl \
+TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/columns.tcl \
 	$(TOP_FLOW)/tiles.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/scan_swap.tcl \
 	$(TOP_FLOW)/setrc.tcl
-TOP_PLACE_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/scan_stitch.tcl \
+TOP_PLACE_INPUTS = $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/scan_stitch.tcl \
 	$(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/place_finish.tcl
-TOP_CTS_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_cts.tcl $(TOP_ROOT)/constraints/ymir_led.sdc
-TOP_ROUTE_INPUTS = $(TOP_FLOW)/config.mk
-TOP_FINAL_INPUTS = $(TOP_FLOW)/config.mk
+TOP_CTS_INPUTS = $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_report.tcl \
+	$(TOP_FLOW)/clock_balance.tcl \
+	$(TOP_FLOW)/post_cts.tcl $(TOP_ROOT)/constraints/ymir_led.sdc
+TOP_ROUTE_INPUTS =
+TOP_FINAL_INPUTS = $(abspath $(TOP_TILE_VIEWS))/final.gds
 
-# Run ORFS steps when the hash of the inputs and of the stage before differs
-# from the stamp. Arguments: stage, stage before, inputs, cells kept off,
-# ORFS steps, result.
+# Print the settings of config.mk under the named headings, without
+# comments, so that a comment edit or a later stage's setting reruns nothing
+top_section = awk '/^\# (Sources|Tile views|Corners|Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing)$$/ \
+	{ keep = index("|$(1)|", "|" substr($$0, 3) "|") > 0 } keep && !/^\#/' $(TOP_FLOW)/config.mk
+
+# Run ORFS steps when the hash of the inputs, of the config.mk sections and
+# of the stage before differs from the stamp. Arguments: stage, stage
+# before, inputs, cells kept off, ORFS steps, result, config.mk sections.
 define top_stage
 @mkdir -p $(TOP_WORK)/stamps; \
-hash=$$( { cat $(3) $(if $(2),$(TOP_WORK)/stamps/$(2).sha); echo '$(4) $(TOP_CORES)'; } | sha256sum | cut -c1-64 ); \
+hash=$$( { cat $(3) /dev/null $(if $(2),$(TOP_WORK)/stamps/$(2).sha); $(call top_section,$(7)); echo '$(4) $(TOP_CORES)'; } | sha256sum | cut -c1-64 ); \
 if [ -f $(TOP_RESULTS)/$(6) ] && [ "$$hash" = "$$(cat $(TOP_WORK)/stamps/$(1).sha 2>/dev/null)" ]; then \
 	echo "top-$(1): inputs unchanged, keeping $(6)"; \
 else \
@@ -68,22 +75,22 @@ endif
 	done
 
 top-synth: top-views
-	$(call top_stage,synth,,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_DONT_USE),do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb)
+	$(call top_stage,synth,,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_DONT_USE),do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb,Sources|Tile views|Corners|Synthesis)
 
 top-floorplan: top-synth
-	$(call top_stage,floorplan,synth,$(TOP_FLOORPLAN_INPUTS),$(TOP_DONT_USE),do-floorplan,2_floorplan.odb)
+	$(call top_stage,floorplan,synth,$(TOP_FLOORPLAN_INPUTS),$(TOP_DONT_USE),do-floorplan,2_floorplan.odb,Floorplan)
 
 top-place: top-floorplan
-	$(call top_stage,place,floorplan,$(TOP_PLACE_INPUTS),$(TOP_DONT_USE),do-place,3_place.odb)
+	$(call top_stage,place,floorplan,$(TOP_PLACE_INPUTS),$(TOP_DONT_USE),do-place,3_place.odb,Placement)
 
 top-cts: top-place
-	$(call top_stage,cts,place,$(TOP_CTS_INPUTS),$(TOP_DONT_USE),do-cts,4_cts.odb)
+	$(call top_stage,cts,place,$(TOP_CTS_INPUTS),$(TOP_DONT_USE),do-cts,4_cts.odb,Clock tree)
 
 top-route: top-cts
-	$(call top_stage,route,cts,$(TOP_ROUTE_INPUTS),$(TOP_DONT_USE),do-route,5_route.odb)
+	$(call top_stage,route,cts,$(TOP_ROUTE_INPUTS),$(TOP_DONT_USE),do-route,5_route.odb,Routing)
 
 top-final: top-route
-	$(call top_stage,final,route,$(TOP_FINAL_INPUTS),$(TOP_DONT_USE),do-finish do-gds,6_final.gds)
+	$(call top_stage,final,route,$(TOP_FINAL_INPUTS),$(TOP_DONT_USE),do-finish do-gds,6_final.gds,Finishing)
 
 # Own floorplan and scan check on the placed top, and its failing case
 top-check: top-place
@@ -101,7 +108,8 @@ top-image: top-place
 	klayout -b -r $(TOP_FLOW)/image.py -rd boxes=$(TOP_WORK)/place.boxes \
 		-rd image=$(TOP_ROOT)/runs/ymir_led-place.png
 
-# Bump feed points for the [power] table of the sign-off configuration
+# Bump feed points for the [power] table of the sign-off configuration, which
+# includes the committed file
 top-bumps: top-floorplan
-	BUMPS_DB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_TOML=$(TOP_WORK)/power_sources.toml \
+	BUMPS_DB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_TOML=$(TOP_ROOT)/signoff/ymir_led.power.toml \
 		openroad -no_init -no_splash -exit -threads 1 $(TOP_FLOW)/bumps.tcl

@@ -42,8 +42,7 @@ proc spread {pins edge start direction step layers} {
 
 set step 0.15
 
-# Clock and reset at the west end of the spine
-spread {core_clk} west $spine_middle 1 $step {M6}
+# Reset at the west end of the spine
 spread {core_rst_n} west [expr {$spine_middle - 2 * $step}] 1 $step {M4}
 
 # Parameters above them, bitstream below, both west
@@ -57,13 +56,14 @@ set latent_pins [concat {lat_ready lat_valid} [bits lat_channel 7] [bits lat_dat
 set latent_top [expr {$spine_middle + [llength $latent_pins] * $step / 2}]
 spread $latent_pins east $latent_top -1 $step {M4 M6}
 
-# APB south, centred on the middle channel, on M7 over the south row
+# core_clk south in the middle channel, so that the clock trunk starts at the
+# centre of the spine. APB follows east of it on M7 over the south row.
 set middle_channel [expr {$west + 3 * $pitch + ($pitch + $tile_width) / 2}]
+set apb_step 0.256
+spread {core_clk} south $middle_channel 1 $apb_step {M7}
 set apb_pins [concat {pclk presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr} \
     [bits apb_paddr 11] [bits apb_pwdata 31] [bits apb_prdata 31]]
-set apb_step 0.256
-set apb_left [expr {$middle_channel - [llength $apb_pins] * $apb_step / 2}]
-spread $apb_pins south $apb_left 1 $apb_step {M7}
+spread $apb_pins south [expr {$middle_channel + 4 * $apb_step}] 1 $apb_step {M7}
 
 # Scan north, each tile's chains over its column, the top's chains and controls in the middle
 for {set column 0} {$column < 8} {incr column} {

@@ -1,5 +1,11 @@
 # Timing repair after the clock tree
 
+# Balance the branches of the core_clk tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(YMIR_FLOW_DIR)/clock_balance.tcl
+detailed_placement
+
 # Read the SDC again, so that the port budgets count from the registers' mean
 # clock arrival instead of from the ideal clock
 set ::clock_tree_built 1
@@ -7,9 +13,8 @@ read_sdc $::env(YMIR_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Compare each tile's clock pin with the top's registers
-report_clock_latency -include_internal_latency
-report_clock_skew
+# Report the arrivals at the registers and at the tiles' clock pins
+source $::env(YMIR_FLOW_DIR)/clock_report.tcl
 
 # Repair setup and hold, then legalize
 repair_timing_helper
