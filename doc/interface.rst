@@ -245,8 +245,8 @@ a core register takes several ``pclk`` cycles while the request crosses to
      - bits 11:0, entry c(k+1) of class c. Written to all tiles
 
 IDLE is 1 when nothing that was accepted at ``par_*`` is still inside the
-block, from ``par_in`` to ``lat_out``. Beats held in the tiles do not
-count.
+block, from ``par_in`` to ``lat_out``. It rises one cycle after the last
+latent is taken at ``lat_*``. Beats held in the tiles do not count.
 
 CLASS_MAP, GAIN and CDF have no reset value. You must write every entry
 that an image uses before you set ENABLE.

@@ -285,7 +285,10 @@ issue, forms latent i.
 The top holds 32 VSNs, so at most 32 vectors are between issue and
 release. The release-to-output path cannot stall, so ``lat_out`` is an
 8-entry FIFO and release holds a credit for each free entry, with a
-registered credit-available flag.
+registered credit-available flag. ``lat_out`` registers each pop before it
+reaches release and ``par_in``, because ``lat_ready`` arrives late at the
+east edge and both stand far to the west. A credit therefore returns one
+cycle after the pop, and IDLE rises one cycle after the last latent leaves.
 
 Pipeline and latency
 --------------------

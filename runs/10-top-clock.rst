@@ -69,3 +69,25 @@ What was not checked
 
 The trials estimate the wires from placement, and they did not time the
 design. The tree of the routed top is judged by sign-off.
+
+Clock tree stage of the flow
+----------------------------
+
+In the flow, on the top placed with channels of 6.4 um, the trunk and the
+balance (154 and 146 buffers in two passes) gave at SS 585 to 620 ps at
+the registers (36 ps of skew), 590 to 613 ps at the port registers and 377
+to 402 ps at the tile pins; at FF 326 to 354 ps and 222 to 236 ps. Timing
+repair after the tree left a setup WNS of -124 ps and inserted 2,178 hold
+buffers. The worst path ran from ``lat_ready`` at the east edge through
+the output FIFO's pop to ``parameters/idle`` at the west end::
+
+    500.00 1098.91 v input external delay
+    ...
+     1   12.60   72.28   44.76 1660.84 ^ parameters/_2888_/Y (OA22x2_ASAP7_75t_SL)
+                               -116.39   slack (VIOLATED)
+
+The eight worst endpoints were the occupancy, ready and idle registers of
+``par_in``, and the next were the release credits (-16 ps). ``lat_out`` now
+registers the pop before it goes west. The sustained workload then gives
+965.1 vectors per kcycle (968.8 before), peak 1000 and latency 15, and the
+mutants are caught as before (29 of 30, 20 of 20).

@@ -11,7 +11,7 @@ module lat_out (
     input  wire         lat_ready,
     output wire [255:0] lat_data,
     output wire [7:0]   lat_channel,
-    output wire         lat_pop
+    output reg          lat_popped
 );
 
     reg [2:0]   write_pointer;
@@ -22,6 +22,7 @@ module lat_out (
 
     wire [2111:0] entries;
     wire          write = &lane_valid;
+    wire          lat_pop;
     wire [3:0]    count_next = count + {3'd0, write} - {3'd0, lat_pop};
 
     // Drop valid at once on core reset
@@ -71,6 +72,7 @@ module lat_out (
             read_select <= 8'd1;
             count <= 4'd0;
             not_empty <= 1'b0;
+            lat_popped <= 1'b0;
         end else begin
             if (write)
                 write_pointer <= write_pointer + 3'd1;
@@ -78,6 +80,10 @@ module lat_out (
                 read_select <= {read_select[6:0], read_select[7]};
             count <= count_next;
             not_empty <= count_next != 4'd0;
+
+            // Tell the input and the release logic a cycle later, because
+            // lat_ready arrives late at the east edge and they stand far west
+            lat_popped <= lat_pop;
         end
     end
 

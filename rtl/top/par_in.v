@@ -10,7 +10,7 @@ module par_in (
     output wire         par_ready,
     input  wire [295:0] par_data,
     input  wire         pop,
-    input  wire         lat_pop,
+    input  wire         lat_popped,
     output wire         head_valid,
     output wire [295:0] head_data,
     output wire [15:0]  head_coded,
@@ -35,7 +35,7 @@ module par_in (
     wire       accept = par_valid & par_ready;
     wire [1:0] count_hold = count + {1'b0, accept};
     wire [1:0] count_pop = count_hold - 2'd1;
-    wire [5:0] occupancy_next = occupancy + {5'd0, accept} - {5'd0, lat_pop};
+    wire [5:0] occupancy_next = occupancy + {5'd0, accept} - {5'd0, lat_popped};
 
     // Drop ready at once on core reset
     assign par_ready = ready & reset_n;

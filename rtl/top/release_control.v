@@ -10,7 +10,7 @@ module release_control (
     input  wire [4:0]  issue_vsn,
     input  wire [7:0]  issue_channel,
     input  wire [11:0] issue_gain,
-    input  wire        lat_pop,
+    input  wire        lat_popped,
     output wire        release_valid,
     output reg  [11:0] release_gain,
     output reg         release_done,
@@ -71,7 +71,7 @@ module release_control (
 
     assign release_valid = output_available & all_complete;
 
-    wire [3:0] credit_next = output_credit - {3'd0, release_valid} + {3'd0, lat_pop};
+    wire [3:0] credit_next = output_credit - {3'd0, release_valid} + {3'd0, lat_popped};
 
     always @(posedge clk) begin
         if (!reset_n) begin

@@ -139,7 +139,7 @@ module ymir_led (
 
     // Parameter path
     wire         advance;
-    wire         lat_pop;
+    wire         lat_popped;
     wire         pop;
     wire         head_valid;
     wire [295:0] head_data;
@@ -155,7 +155,7 @@ module ymir_led (
         .par_ready  (par_ready),
         .par_data   (par_data),
         .pop        (pop),
-        .lat_pop    (lat_pop),
+        .lat_popped (lat_popped),
         .head_valid (head_valid),
         .head_data  (head_data),
         .head_coded (head_coded),
@@ -272,7 +272,7 @@ module ymir_led (
         .issue_vsn      (issue_vsn),
         .issue_channel  (issue_channel),
         .issue_gain     (issue_gain),
-        .lat_pop        (lat_pop),
+        .lat_popped     (lat_popped),
         .release_valid  (release_valid),
         .release_gain   (release_gain),
         .release_done   (release_done),
@@ -298,7 +298,7 @@ module ymir_led (
         .lat_ready      (lat_ready),
         .lat_data       (lat_data),
         .lat_channel    (lat_channel),
-        .lat_pop        (lat_pop)
+        .lat_popped     (lat_popped)
     );
 
     // Decode tiles
