@@ -153,3 +153,16 @@ corrected plan.
        tile. The workload then gave 968.8, with 63 of its 66 stall cycles
        waiting for a free VSN.
      - ``test=workload``
+   * - R16
+     - ``lat_ready`` arrives 500 ps into the cycle at the east edge, and the
+       output FIFO's pop went straight to the occupancy, ready and idle
+       registers of ``par_in`` at the west edge and to the release credits
+       in the middle. After the clock tree that path missed setup at SS by
+       116 ps (``runs/10-top-clock.rst``).
+     - serious
+     - ``lat_out`` registers the pop. ``par_in`` and release see it one
+       cycle later, so a credit returns a cycle later and IDLE rises a
+       cycle after the last latent leaves. The workload gives 965.1 vectors
+       per kcycle.
+     - ``test=workload``, ``test=peak``, ``test=backpressure``, and the
+       top's placed timing

@@ -18,3 +18,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 03-top-tile-views,top,place,-5.1,-7.8,0.8,,,36075,5801,setup repair after legalization
 07-tile-route-2,tile,final,-0.23,-0.41,,0,0,,,2.7 um straps; 210 hold misses in the flow's report; route 2775 s on 8 threads
 08-tile-signoff-1,tile,signoff,6.1,0.0,-50.4,0,0,,5358,24 checks passed; hold at 210 port registers; scan ports unstitched; drop 0.17%; 5.76 mW
+09-tile-signoff-2,tile,signoff,5.8,0.0,-8.9,0,0,,5646,chains stitched; budgets 80%; 104 input port registers short of hold at FF; scan_out without port buffer
+10-top-clock,top,cts,-123.9,,9.2,,,,,own trunk and balance; skew 36 ps at SS; lat_ready to par_in idle -116 ps
+11-top-route,top,grt,,,,87351,,,,GRT-0228 at the spine (CUGR overflow 87351); 1797 nets cross x = 170 um; spine 30 um

@@ -38,8 +38,8 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Floorplan
-export YMIR_SPINE_UM = 30
-export YMIR_CHANNEL_UM = 6.4
+export YMIR_SPINE_UM = 45
+export YMIR_CHANNEL_UM = 10.6
 export PRE_FLOORPLAN_TCL = $(YMIR_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(YMIR_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(YMIR_FLOW)/tiles.tcl

@@ -57,7 +57,7 @@ else \
 fi
 endef
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-abstract
 .PHONY: tile-check tile-check-test tile-picture
 
 tile-synth:
@@ -82,10 +82,42 @@ tile-final: tile-route
 	$(call tile_stage,final,route,Finishing,,do-finish do-gds,6_final.odb)
 	@cp $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/final.gds
 
+# Repair the last slew, setup and hold misses on the routed database, then
+# let the flow write the final report, netlist, parasitics and GDS again
+TILE_ECO_INPUTS = $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/setrc.tcl $(TILE_SDC)
+
+tile-eco: tile-final
+	@hash=$$(cat $(TILE_WORK)/final.stamp $(TILE_ECO_INPUTS) | sha256sum | cut -c1-32); \
+	if [ -f $(TILE_WORK)/eco.stamp ] && [ "$$hash" = "$$(cat $(TILE_WORK)/eco.stamp)" ]; then \
+		echo "tile-eco: inputs unchanged"; \
+	else \
+		echo "tile-eco: repairing the routed tile"; \
+		rm -f $(TILE_WORK)/eco.stamp; \
+		start=$$(date +%s); \
+		slow=$$($(TILE_ORFS) print-SLOW_LIB_FILES | sed -n "s/^SLOW_LIB_FILES: //p"); \
+		fast=$$($(TILE_ORFS) print-FAST_LIB_FILES | sed -n "s/^FAST_LIB_FILES: //p"); \
+		fill=$$($(TILE_ORFS) print-FILL_CELLS | sed -n "s/^FILL_CELLS: //p"); \
+		cp $(TILE_WORK)/final.odb $(TILE_WORK)/eco_input.odb && \
+		cp $(TILE_RESULTS)/6_final.spef $(TILE_WORK)/eco_input.spef && \
+		TILE_SLOW_LIBS="$$slow" TILE_FAST_LIBS="$$fast" TILE_FILL_CELLS="$$fill" \
+			TILE_FLOW_DIR=$(TILE_FLOW) YMIR_TILE_SDC=$(TILE_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+			ECO_INPUT=$(TILE_WORK)/eco_input.odb ECO_SPEF_SLOW=$(TILE_WORK)/eco_input.spef \
+			ECO_SPEF_FAST=$(TILE_WORK)/eco_input.spef ECO_OUTPUT=$(TILE_RESULTS)/6_1_fill.odb \
+			openroad -no_init -threads $(TILE_CORES) -exit $(TILE_FLOW)/eco.tcl \
+			> $(TILE_WORK)/eco.log 2>&1 && \
+		$(TILE_ORFS) do-6_report do-gds > $(TILE_WORK)/eco_finish.log 2>&1 && \
+		cp $(TILE_RESULTS)/6_final.odb $(TILE_WORK)/final.odb && \
+		cp $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/final.gds && \
+		echo "$$hash" > $(TILE_WORK)/eco.stamp && \
+		grep "FLW-0961\|worst slack" $(TILE_WORK)/eco.log && \
+		echo "tile-eco: done in $$(( $$(date +%s) - start )) s" || \
+		{ tail -20 $(TILE_WORK)/eco.log; echo "tile-eco: FAILED, see build/ymir_tile/eco.log"; exit 1; }; \
+	fi
+
 # Write each corner's timing view in a session of its own, since with several
 # corners loaded the fast view takes the slow clock-to-output delays.
-tile-abstract: tile-final
-	@hash=$$(cat $(TILE_WORK)/final.stamp $(TILE_ABSTRACT_INPUTS) | sha256sum | cut -c1-32); \
+tile-abstract: tile-eco
+	@hash=$$(cat $(TILE_WORK)/eco.stamp $(TILE_ABSTRACT_INPUTS) | sha256sum | cut -c1-32); \
 	if [ -f $(TILE_WORK)/ymir_tile.lef ] && [ "$$hash" = "$$(cat $(TILE_WORK)/abstract.stamp 2>/dev/null)" ]; then \
 		echo "tile-abstract: inputs unchanged"; \
 	else \

@@ -83,6 +83,16 @@ proc stitch {block chain insts} {
         utl::error FLW 932 "scan_out\[$chain\] is not held by a tie cell."
     }
     $load disconnect
+    if {$load eq $output} {
+        # Give the port its own buffer, as every other output has one
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+        lassign [[$source getInst] getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "scan_out_$chain"]
+        [$buffer findITerm Y] connect $net
+    }
     $load connect $net
     if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
         odb::dbInst_destroy [$source getInst]

@@ -1,0 +1,78 @@
+# Ymir-LED tile timing ECO
+
+# Load both corners and the routed tile with sign-off's parasitics
+define_corners slow fast
+foreach lib $::env(TILE_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(TILE_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(ECO_INPUT)
+source $::env(TILE_FLOW_DIR)/setrc.tcl
+set ::clock_tree_built 1
+read_sdc $::env(YMIR_TILE_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -violators
+
+# Record every net's pins and their places, to find the nets that change
+set block [ord::get_db_block]
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    }
+    return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+        dict set before [$net getName] [net_signature $net]
+    }
+}
+
+# Repair slew, setup and hold on the routed wires. New and resized cells
+# take their wires from global routing until the detailed router has run.
+remove_fillers
+set_routing_layers -signal M2-M5 -clock M2-M5
+set_global_routing_layer_adjustment M2-M5 0.25
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+check_placement -verbose
+
+# Drop the wires of every net whose pins changed or moved
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+}
+utl::info FLW 961 "ECO: $rerouted nets to route again."
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -droute_end_iter 64 -verbose 1
+
+# Fill and supply connections as the flow's last steps made them
+filler_placement $::env(TILE_FILL_CELLS)
+global_connect
+check_placement
+
+# Judge the result with the parasitics of the new wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(ECO_OUTPUT)
