@@ -42,8 +42,9 @@ for the via stacks from M5 to the rails, so M4 carries only the north and
 south sides of an M4 and M5 ring that ties the ends of the M5 straps
 (``runs/01-tile-pdn.rst``). The M5 straps stand 2.7 um apart. At 10.8 um the
 flow's vectorless analysis gave 11.9% worst drop on the placed tile, and at
-2.7 um it gave 1.1%, against the tile's share of 1%. Sign-off has not yet
-measured the drop at the workload's power.
+2.7 um it gave 1.1%, against the tile's share of 1%. Sign-off, with the
+workload's activity at TT (5.8 mW), measures 0.16% (1.10 mV), fed over
+the M5 straps (``runs/12-tile-signoff-3.rst``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -105,9 +106,28 @@ Flow settings
      - ``MAX_ROUTING_LAYER = M5``
      - the tile's layers
 
-Scan chains are not stitched yet. Until they are, each scan flop's SI input
-is tied to ``scan_en``, because tying it to D cost about 75 ps of hold
-buffers on input paths.
+After global placement ``scan_stitch.tcl`` links the scan flip-flops into
+two chains of 2,313 and 2,314. The flip-flops are split at their median x
+into a west and an east half, and each half into an inner and an outer
+column. A chain starts at its ``scan_in`` pin on the south edge, runs north
+through its inner column in bands of eight rows, alternating direction
+from band to band, and returns south through the outer one. Each
+``scan_out`` gets its own buffer. The own floorplan check traces both
+chains and fails on a cut chain.
+
+The flow repairs input hold against a minimum input delay of -20 ps in
+``post_cts.tcl``, while the SDC keeps 0 for sign-off, because routing
+moved the port registers' clocks by up to 19 ps at FF
+(``runs/09-tile-signoff-2.rst``).
+
+The ECO stage (``make tile-eco``, ``eco.tcl``) works on the routed
+database. It reads the flow's parasitics at both corners, runs
+``repair_design``, setup repair and hold repair, and then puts whole delay
+buffers (``BUFx2_ASAP7_75t_R``, about 11 ps at FF) in front of each
+register still short of hold where the setup slack at SS pays for twice
+their delay. It reroutes the nets whose pins changed or moved, places fill
+again and has the flow write the final report, parasitics and GDS. The
+timing views are written from its result.
 
 Top
 ---
@@ -175,25 +195,25 @@ so that the power grid ends short of the pins.
      - value
    * - tile (W x H)
      - from the abstract
-     - 67.23 x 135.81 um
+     - 65.88 x 133.11 um
    * - spine S
      - ``YMIR_SPINE_UM``
-     - 30 um (30.24 um between the rows)
+     - 45 um (45.09 um between the rows)
    * - core height
      - 2H + S, rounded up to whole rows of 0.27 um
-     - 301.86 um
+     - 311.31 um
    * - die height
      - core height plus two margins of 1.08 um
-     - 304.02 um
+     - 313.47 um
    * - die width
      - twice the die height
-     - 608.04 um
+     - 626.94 um
    * - column pitch
      - W + ``YMIR_CHANNEL_UM``, rounded to 0.144 um
-     - 71.28 um (channel 4.05 um)
+     - 76.464 um (channel 10.58 um)
    * - end strip
      - (core width - 7 pitches - W) / 2
-     - 19.8 um
+     - 11.83 um
 
 The column pitch is a multiple of 0.144 um, so that the tile's M3 and M5
 tracks stay on the top's in every column. Tile t stands in column t/2. Even
@@ -204,25 +224,28 @@ Spine
 ~~~~~
 
 The spine must carry the wires that run east and west and hold the top's
-cells. At placement the busiest cut across the spine, at the middle of the
-die, is crossed by 1,227 nets. The spine's own horizontal tracks are about
-630 on M4 and 470 on M6, less the M6 straps, and about half of them are
-taken by the local wiring of the cells below. The spine therefore carries
-about 500 of the long nets, and the rest ride over the tile rows on M6,
-where the rows offer about 3,800 tracks, and drop to the spine on M7.
+cells. The busiest cut across it is not at the middle but just east of the
+deal, where every tile's job and beat buses leave the west-end logic: at
+x = 170 um the placed top of run 11 had 1,797 nets across the cut, against
+1,227 at the middle. A spine of 30 um offers about 1,860 horizontal tracks
+on M2, M4 and M6 before the router's derating, and global routing stopped
+there (``runs/11-top-route.rst``). The tile rows offer about 4,000 more
+tracks on M6, but every tile pin is on the spine edge.
 
-A spine of 30 um holds the top's 5,800 um2 of cells at 31% on average, and
-at about 60% where a function is placed. A narrower spine would push the
-west-end logic into the channels, and a wider one would lengthen every
-vertical wire to the tile pins. The channels between columns are 4.05 um
-wide, which leaves 2 um of rows for repeaters and the APB bridge after a
-keep-out of 1 um (``YMIR_HALO_UM``) round each tile.
+The spine is therefore 45 um, which adds about 900 tracks, and the west and
+register regions are filled to 35% (``YMIR_BUS_REGION_FILL``) rather than
+60%, so that the buses leave through a longer stretch of spine. The
+channels between columns are 10.58 um wide, which keeps the 2:1 outline
+with end strips of 11.83 um, under the 12 um limit for plain channels.
+They hold repeaters and the APB bridge after a keep-out of 1 um
+(``YMIR_HALO_UM``) round each tile.
 
 Placement by function
 ~~~~~~~~~~~~~~~~~~~~~
 
 Global placement puts each function into a region of the spine. Each
-region is as long as its cells need at a fill of 60%. The regions are
+region is as long as its cells need at a fill of 60%, or 35% for the west
+and register regions. The regions are
 dropped after global placement, so that repair buffers, legalization and
 the clock tree can use the whole spine.
 

@@ -21,3 +21,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 09-tile-signoff-2,tile,signoff,5.8,0.0,-8.9,0,0,,5646,chains stitched; budgets 80%; 104 input port registers short of hold at FF; scan_out without port buffer
 10-top-clock,top,cts,-123.9,,9.2,,,,,own trunk and balance; skew 36 ps at SS; lat_ready to par_in idle -116 ps
 11-top-route,top,grt,,,,87351,,,,GRT-0228 at the spine (CUGR overflow 87351); 1797 nets cross x = 170 um; spine 30 um
+12-tile-signoff-3,tile,signoff,-22.1,-87.8,-16.3,0,0,40319,5639,port buffers on scan_out; input hold margin 20 ps in the flow; slew 22 pins over; drop 0.16%

@@ -55,6 +55,7 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(YMIR_FLOW)/regions.tcl
+export YMIR_BUS_REGION_FILL = 0.35
 export POST_GLOBAL_PLACE_TCL = $(YMIR_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(YMIR_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(YMIR_FLOW)/place_finish.tcl

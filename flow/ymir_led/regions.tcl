@@ -68,8 +68,12 @@ proc make_region {block name modules boxes} {
 
 # Each region is one box of the spine, long enough to hold its modules at the
 # fill below. The placer takes a region as its bounding box and would put
-# cells over the tiles inside it, so the end strips are left out.
+# cells over the tiles inside it, so the end strips are left out. The west
+# and register regions are filled to about a third only, because every
+# tile's buses leave them eastward through the spine, and at 60% global
+# routing could not pass them.
 set fill 0.6
+set bus_fill $::env(YMIR_BUS_REGION_FILL)
 
 proc region_length {block modules fill height} {
     set area 0
@@ -81,12 +85,12 @@ proc region_length {block modules fill height} {
 
 # Input, rank and deal at the west end
 set west_modules {parameters bitstream ranking dealer}
-set west_length [region_length $block $west_modules $fill $spine_height]
+set west_length [region_length $block $west_modules $bus_fill $spine_height]
 make_region $block west $west_modules [list \
     [list [$core xMin] $spine_bottom [expr {[$core xMin] + $west_length}] $spine_top]]
 
 # Registers next to the deal, which looks up each vector's gain in them
-set registers_length [region_length $block {registers} $fill $spine_height]
+set registers_length [region_length $block {registers} $bus_fill $spine_height]
 set registers_left [expr {[$core xMin] + $west_length}]
 make_region $block registers {registers} [list \
     [list $registers_left $spine_bottom [expr {$registers_left + $registers_length}] $spine_top]]

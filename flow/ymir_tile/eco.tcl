@@ -45,6 +45,43 @@ global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 5 -verbose
+
+# Delay the D input of each register that still misses hold at FF by whole
+# buffers, where its setup slack at SS can pay for them. repair_timing
+# leaves the port registers, whose window between the input budgets is
+# narrow, a few picoseconds short.
+set delay_master [[ord::get_db] findMaster $::env(ECO_HOLD_BUFFER)]
+set delay_ps $::env(ECO_HOLD_BUFFER_PS)
+set added 0
+set skipped 0
+# Take the pins first, because the next timing query frees the path ends
+set misses {}
+foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+    lappend misses [list [$path_end pin] [expr {[$path_end slack] * 1e12}]]
+}
+foreach miss $misses {
+    lassign $miss pin hold_slack
+    set count [expr {int(ceil((5.0 - $hold_slack) / $delay_ps))}]
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack < 2.0 * $count * $delay_ps + 5.0} {
+        incr skipped
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set buffer [odb::dbInst_create $block $delay_master eco_hold_$added]
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block eco_hold_${added}_net]
+        [$buffer findITerm A] connect [$iterm getNet]
+        [$buffer findITerm Y] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        incr added
+    }
+}
+utl::info FLW 962 "ECO: $added hold buffers put in by hand, $skipped endpoints left for want of setup slack."
 detailed_placement
 check_placement -verbose
 
@@ -64,7 +101,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 961 "ECO: $rerouted nets to route again."
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -droute_end_iter 64 -verbose 1
+detailed_route -droute_end_iter 64 -verbose 1
 
 # Fill and supply connections as the flow's last steps made them
 filler_placement $::env(TILE_FILL_CELLS)

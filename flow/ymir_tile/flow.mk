@@ -101,6 +101,7 @@ tile-eco: tile-final
 		cp $(TILE_RESULTS)/6_final.spef $(TILE_WORK)/eco_input.spef && \
 		TILE_SLOW_LIBS="$$slow" TILE_FAST_LIBS="$$fast" TILE_FILL_CELLS="$$fill" \
 			TILE_FLOW_DIR=$(TILE_FLOW) YMIR_TILE_SDC=$(TILE_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+			ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_BUFFER_PS=11 \
 			ECO_INPUT=$(TILE_WORK)/eco_input.odb ECO_SPEF_SLOW=$(TILE_WORK)/eco_input.spef \
 			ECO_SPEF_FAST=$(TILE_WORK)/eco_input.spef ECO_OUTPUT=$(TILE_RESULTS)/6_1_fill.odb \
 			openroad -no_init -threads $(TILE_CORES) -exit $(TILE_FLOW)/eco.tcl \

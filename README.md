@@ -10,28 +10,35 @@ deal, return and output logic, the registers and the APB bridge.
 
 ![Placed top level, tiles in two rows of eight with the spine between them](runs/ymir_led-place.png)
 
-**The design is not signed off.** Both levels have been placed, and the
-tile has been taken through routing to GDS, but no full `signoff run` has
-been made yet. The open items are listed below.
+**The design is not signed off.** The tile has been through full
+`signoff run`s; the last one (run 12) failed only setup, hold and slew by
+a few picoseconds, and an ECO stage on the routed tile follows it. The top
+has been placed and its clock tree built, but global routing does not yet
+converge, so the top has had no full sign-off run. The RTL is not frozen,
+because the top's routing may call for a change to the buses between the
+deal and the tiles. Open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sustained throughput | at least 950 vectors per kcycle | 968.8 | testbench `test=workload`, sign-off bench run |
+| sustained throughput | at least 950 vectors per kcycle | 965.1 | testbench `test=workload`, sign-off bench run |
 | peak throughput | 1000 vectors per kcycle | 1000 | testbench `test=peak` |
 | latency without stalls | at most 16 cycles | 15 | testbench `test=latency` |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff run signoff/ymir_led.toml --only mutants` |
-| tile cells | 44,000 (plan 22,000) | 32,038 in trial synthesis, 36,148 in the flow's synthesis, 35,491 placed | `runs/04-tile-outline.rst` |
-| top cells of its own logic | 30,000, and 1.5 times that in the synthesized netlist (plan 15,000) | 24,208 in trial synthesis, 44,306 in the flow's synthesis, 36,075 placed | `runs/03-top-tile-views.rst` |
-| tile utilization | 60% | 60.0% | `runs/04-tile-outline.rst` |
-| placed setup slack at SS, tile, func | within 5% of the period (-55 ps) | +3.4 ps WNS, TNS 0 | `runs/04-tile-outline.rst` |
-| placed setup slack at SS, top, func | within 5% of the period (-55 ps) | -5.1 ps WNS, -7.8 ps TNS | `runs/03-top-tile-views.rst` |
-| outline | 2:1, channels at most 12 um | 608.04 x 304.02 um, channels 4.05 um, spine 30.24 um | `make top-check` |
-| setup and hold at SS and FF after routing | 0 | tile: -0.3 ps setup, 161 hold misses | `runs/05-tile-route.rst` |
-| static IR drop | 1% tile, 2% top | not measured by sign-off yet | |
-| SLVT share | at most 35% a level | not measured yet | |
-| DRC, LVS, antennas | clean | tile: router reports 0 violations | `runs/05-tile-route.rst` |
+| coverage, lines and branches | 90% | top 100% and 99.6%, tile 100% and 98.9% | `signoff run --only coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 at both levels | `signoff run --only mutants` |
+| tile cells | 44,000 (plan 22,000) | 36,148 synthesized, 40,319 routed | `runs/12-tile-signoff-3.rst` |
+| top cells of its own logic | 30,000, and 1.5 times that synthesized (plan 15,000) | 44,306 synthesized | `runs/03-top-tile-views.rst` |
+| tile setup and hold, SS and FF, both modes | 0 | -22.1 ps setup (6 endpoints), -16.3 ps hold at FF (160 endpoints) before the ECO | `runs/12-tile-signoff-3.rst` |
+| tile slew | Liberty's limit | 22 pins up to 340 ps against 320 ps | `runs/12-tile-signoff-3.rst` |
+| tile DRC, LVS, routing, equivalence, crossings | clean | clean | `runs/12-tile-signoff-3.rst` |
+| tile static IR drop | 1% (the tile's share of 3%) | 0.16% (1.10 mV) at 5.82 mW | `runs/12-tile-signoff-3.rst` |
+| tile utilization | 60% | 60.0% placed, 66.7% routed with the hold buffers | `make targets`, sign-off |
+| SLVT share | at most 35% a level | tile 19.0% routed, top 13.8% placed | `make targets` |
+| outline | 2:1, plain channels at most 12 um | 2.000; spine 45 um, channels 10.6 um | `make top-check` |
+| top clock skew at SS | within the port budgets | 31 ps over the top's registers, tile pins 5.8 ps apart | `runs/10-top-clock.rst` |
+| top setup and hold after routing | 0 | not routed | `runs/11-top-route.rst` |
+| top static IR drop | 2% | not measured | |
 
 NUM_CLASSES is 6, the value in the accepted range of 6 to 10 that comes
 nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
@@ -39,21 +46,21 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
 
 ## Open items
 
-- No full `signoff run` has been made at either level. Equivalence,
-  crossings, gate-level simulation, coverage, routing, DRC, LVS, power and
-  IR drop are still to be judged.
-- The tile is 45% over the planned cell count and the top's own logic
-  more than twice its plan. The tile stays under its ceiling, and the top's
-  synthesized netlist (44,306 cells) is just under the 45,000 that the size
-  check allows. The fifteen threshold compares take about 13,000 cells of
-  each tile.
-- Sign-off needs a typical timing view of the tile for the top's
-  `[[macro]]` entry, which the tile flow does not write yet.
-- The tile's grid gave 1.1% worst drop in the flow's vectorless analysis
-  on the placed tile, against its 1% share. Sign-off has not measured it
-  at the workload's power.
-- The top has not been routed, and the flat timing, scan shift, SLVT and
-  channel checks of the hand-off have not been written.
+- Top: global routing. The buses from the deal to each tile cross the
+  spine near the register file, with 1,797 nets over one cut against about
+  1,350 tracks in a 30 um spine. The spine is now 45 um, and a shared beat
+  bus is the architecture change that would remove about 2,000 of those
+  nets (`runs/11-top-route.rst`). Until the top is routed, its sign-off,
+  flat timing, scan shift on the final netlist, power and IR drop are not
+  measured.
+- Tile: the last misses of setup, hold and slew, which the ECO stage
+  (`make tile-eco`) repairs on the routed database; its sign-off run is
+  the next step. The routed tile is at 66.7% utilization against the
+  target of 60%, because of about 3,600 hold buffers, most on the shift
+  paths between neighbouring flip-flops.
+- The tile and the top's own logic are over their planned cell counts
+  (45% and about three times), though under their ceilings.
+- RTL freeze is not declared yet.
 
 ## Using the repository
 
@@ -62,11 +69,18 @@ The test command, which CI runs, is:
     make ci
 
 It checks the model and the cases, runs `signoff run --only
-lock,design,bench,mutants` on the top and `--only lock,design,bench` on the
-tile, takes the tile through placement with its own floorplan check, and
-runs `signoff run --early` on the placed tile and on the top's netlist.
+lock,design,bench,coverage,mutants` on the top and `--only
+lock,design,bench,coverage` on the tile, takes the tile through placement
+with its own floorplan and scan chain check, and runs `signoff run --early`
+on the placed tile and on the top's netlist.
 
-`make signoff` builds both levels from a clean checkout and runs sign-off.
+`make signoff` builds both levels from a clean checkout, runs `signoff run`
+on the tile and then on the top, and then the project's own checks: the
+four-state reset simulation (`make xcheck`), the SLVT, utilization, outline
+and channel check (`make targets`, with its failing cases in `make
+targets-test`), the scan shift simulation of every chain (`make
+scan-shift`, `make scan-shift-test`) and flat timing across both levels
+(`make flat`).
 
 | folder | contents |
 |---|---|
