@@ -35,6 +35,10 @@ foreach net [$block getNets] {
         dict set before [$net getName] [net_signature $net]
     }
 }
+set old_cells {}
+foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [[$inst getMaster] getName]
+}
 
 # Repair slew, setup and hold on the routed wires. New and resized cells
 # take their wires from global routing until the detailed router has run.
@@ -82,7 +86,29 @@ foreach miss $misses {
     }
 }
 utl::info FLW 962 "ECO: $added hold buffers put in by hand, $skipped endpoints left for want of setup slack."
+
+set resized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name] && [dict get $old_cells $name] ne [[$inst getMaster] getName]} {
+        dict set resized $name 1
+    }
+}
+
+# Legalize with the untouched cells locked, so that only new and resized
+# cells move and the pins of the others keep their access
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
+        ![dict exists $resized [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Drop the wires of every net whose pins changed or moved
