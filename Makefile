@@ -89,13 +89,13 @@ xcheck:
 # Shift a pattern through every chain of both levels
 .PHONY: scan-shift scan-shift-test flat
 
-scan-shift: tile-final top-final
-	scripts/scan_shift.sh tile $(BUILD)/ymir_tile/final.odb
-	scripts/scan_shift.sh top $(TOP_RESULTS)/6_final.odb $(BUILD)/ymir_tile/final.odb
+scan-shift: tile-eco top-final
+	scripts/scan_shift.sh tile $(BUILD)/ymir_tile/eco.odb
+	scripts/scan_shift.sh top $(TOP_RESULTS)/6_final.odb $(BUILD)/ymir_tile/eco.odb
 
 # Require the scan shift check to refuse broken chains
-scan-shift-test: tile-final
-	scripts/scan_shift.sh test $(BUILD)/ymir_tile/final.odb
+scan-shift-test: tile-eco
+	scripts/scan_shift.sh test $(BUILD)/ymir_tile/eco.odb
 
 # Flat timing of both levels from sign-off's netlists and parasitics
 flat:
@@ -103,20 +103,20 @@ flat:
 
 # Every level from RTL to GDS, then sign-off and the own checks. The tile's
 # run must come first, because the top's run judges it.
-signoff: tile-final tile-abstract top-final
+signoff: tile-abstract top-final
 	-$(SIGNOFF) run signoff/ymir_tile.toml -j 8
 	-$(SIGNOFF) run signoff/ymir_led.toml -j 8
 	$(MAKE) --no-print-directory xcheck targets targets-test scan-shift scan-shift-test flat
 
 # Own checks of the layout targets that sign-off does not measure
 TARGETS_WORK := $(BUILD)/targets
-TARGETS_TILE_DB ?= $(BUILD)/ymir_tile/final.odb
+TARGETS_TILE_DB ?= $(BUILD)/ymir_tile/eco.odb
 TARGETS_TOP_DB ?= $(BUILD)/ymir_led/results/asap7/ymir_led/base/6_final.odb
 TARGETS_RUN = openroad -no_init -no_splash -exit -threads 1
 
 .PHONY: targets targets-test
 
-targets: tile-final top-final
+targets: tile-eco top-final
 	@status=0; \
 	TARGETS_LEVEL=tile TARGETS_DB=$(TARGETS_TILE_DB) $(TARGETS_RUN) scripts/check_targets.tcl || status=1; \
 	TARGETS_LEVEL=top TARGETS_DB=$(TARGETS_TOP_DB) TARGETS_TILE_DB=$(TARGETS_TILE_DB) \

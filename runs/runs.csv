@@ -22,3 +22,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 10-top-clock,top,cts,-123.9,,9.2,,,,,own trunk and balance; skew 36 ps at SS; lat_ready to par_in idle -116 ps
 11-top-route,top,grt,,,,87351,,,,GRT-0228 at the spine (CUGR overflow 87351); 1797 nets cross x = 170 um; spine 30 um
 12-tile-signoff-3,tile,signoff,-22.1,-87.8,-16.3,0,0,40319,5639,port buffers on scan_out; input hold margin 20 ps in the flow; slew 22 pins over; drop 0.16%
+13-tile-eco,tile,eco,-33.7,-1297,-16.6,0,0,,,144 hand hold buffers; slew passed; setup lost on beat_data inputs; 8 patches missing from GDS (LVS)

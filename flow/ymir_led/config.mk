@@ -20,7 +20,7 @@ YMIR_TILE_VIEWS ?= $(YMIR_ROOT)/build/ymir_tile
 export YMIR_TILE_VIEWS
 export ADDITIONAL_LEFS = $(YMIR_TILE_VIEWS)/ymir_tile.lef
 export ADDITIONAL_LIBS = $(YMIR_TILE_VIEWS)/ymir_tile_slow.lib
-export ADDITIONAL_GDS = $(YMIR_TILE_VIEWS)/final.gds
+export ADDITIONAL_GDS = $(YMIR_TILE_VIEWS)/ymir_tile.gds
 
 # Corners
 export CORNER = WC

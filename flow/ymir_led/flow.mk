@@ -38,7 +38,7 @@ TOP_CTS_INPUTS = $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_report.tcl \
 	$(TOP_FLOW)/clock_balance.tcl \
 	$(TOP_FLOW)/post_cts.tcl $(TOP_ROOT)/constraints/ymir_led.sdc
 TOP_ROUTE_INPUTS =
-TOP_FINAL_INPUTS = $(abspath $(TOP_TILE_VIEWS))/final.gds
+TOP_FINAL_INPUTS = $(abspath $(TOP_TILE_VIEWS))/ymir_tile.gds
 
 # Print the settings of config.mk under the named headings, without
 # comments, so that a comment edit or a later stage's setting reruns nothing

@@ -5,7 +5,7 @@ set corner $::env(TILE_CORNER)
 foreach lib $::env(TILE_LIBS) {
     read_liberty $lib
 }
-read_db $::env(TILE_WORK)/final.odb
+read_db $::env(TILE_WORK)/eco.odb
 read_spef $::env(TILE_SPEF)
 
 # Constrain without input drivers

@@ -1,6 +1,6 @@
 # Ymir-LED tile timing ECO
 
-# Load both corners and the routed tile with sign-off's parasitics
+# Load both corners and the routed tile with its extracted parasitics
 define_corners slow fast
 foreach lib $::env(TILE_SLOW_LIBS) {
     read_liberty -corner slow $lib
@@ -13,8 +13,7 @@ source $::env(TILE_FLOW_DIR)/setrc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(YMIR_TILE_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators
@@ -51,11 +50,12 @@ repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
 # Delay the D input of each register that still misses hold at FF by whole
-# buffers, where its setup slack at SS can pay for them. repair_timing
+# buffers, where its setup slack at SS can pay for them with 10 ps to spare. repair_timing
 # leaves the port registers, whose window between the input budgets is
 # narrow, a few picoseconds short.
 set delay_master [[ord::get_db] findMaster $::env(ECO_HOLD_BUFFER)]
 set delay_ps $::env(ECO_HOLD_BUFFER_PS)
+set slow_delay_ps $::env(ECO_HOLD_BUFFER_SLOW_PS)
 set added 0
 set skipped 0
 # Take the pins first, because the next timing query frees the path ends
@@ -67,7 +67,7 @@ foreach miss $misses {
     lassign $miss pin hold_slack
     set count [expr {int(ceil((5.0 - $hold_slack) / $delay_ps))}]
     set setup_slack [get_property $pin slack_max]
-    if {$setup_slack < 2.0 * $count * $delay_ps + 5.0} {
+    if {$setup_slack < $count * $slow_delay_ps + 10.0} {
         incr skipped
         continue
     }
@@ -134,8 +134,9 @@ filler_placement $::env(TILE_FILL_CELLS)
 global_connect
 check_placement
 
-# Judge the result with the parasitics of the new wires
+# Write the database before extraction, which drops the router's patches,
+# then judge the result with the parasitics of the new wires
+write_db $::env(ECO_OUTPUT)
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
-write_db $::env(ECO_OUTPUT)

@@ -80,7 +80,6 @@ tile-route: tile-cts
 
 tile-final: tile-route
 	$(call tile_stage,final,route,Finishing,,do-finish do-gds,6_final.odb)
-	@cp $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/final.gds
 
 # Repair the last slew, setup and hold misses on the routed database, then
 # let the flow write the final report, netlist, parasitics and GDS again
@@ -97,18 +96,15 @@ tile-eco: tile-final
 		slow=$$($(TILE_ORFS) print-SLOW_LIB_FILES | sed -n "s/^SLOW_LIB_FILES: //p"); \
 		fast=$$($(TILE_ORFS) print-FAST_LIB_FILES | sed -n "s/^FAST_LIB_FILES: //p"); \
 		fill=$$($(TILE_ORFS) print-FILL_CELLS | sed -n "s/^FILL_CELLS: //p"); \
-		cp $(TILE_WORK)/final.odb $(TILE_WORK)/eco_input.odb && \
-		cp $(TILE_RESULTS)/6_final.spef $(TILE_WORK)/eco_input.spef && \
 		TILE_SLOW_LIBS="$$slow" TILE_FAST_LIBS="$$fast" TILE_FILL_CELLS="$$fill" \
 			TILE_FLOW_DIR=$(TILE_FLOW) YMIR_TILE_SDC=$(TILE_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-			ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_BUFFER_PS=11 \
-			ECO_INPUT=$(TILE_WORK)/eco_input.odb ECO_SPEF_SLOW=$(TILE_WORK)/eco_input.spef \
-			ECO_SPEF_FAST=$(TILE_WORK)/eco_input.spef ECO_OUTPUT=$(TILE_RESULTS)/6_1_fill.odb \
+			ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_BUFFER_PS=11 ECO_HOLD_BUFFER_SLOW_PS=30 \
+			ECO_INPUT=$(TILE_WORK)/final.odb ECO_OUTPUT=$(TILE_RESULTS)/6_1_fill.odb \
 			openroad -no_init -threads $(TILE_CORES) -exit $(TILE_FLOW)/eco.tcl \
 			> $(TILE_WORK)/eco.log 2>&1 && \
 		$(TILE_ORFS) do-6_report do-gds > $(TILE_WORK)/eco_finish.log 2>&1 && \
-		cp $(TILE_RESULTS)/6_final.odb $(TILE_WORK)/final.odb && \
-		cp $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/final.gds && \
+		cp $(TILE_RESULTS)/6_final.odb $(TILE_WORK)/eco.odb && \
+		cp $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/ymir_tile.gds && \
 		echo "$$hash" > $(TILE_WORK)/eco.stamp && \
 		grep "FLW-0961\|worst slack" $(TILE_WORK)/eco.log && \
 		echo "tile-eco: done in $$(( $$(date +%s) - start )) s" || \
