@@ -10,13 +10,15 @@ deal, return and output logic, the registers and the APB bridge.
 
 ![Placed top level, tiles in two rows of eight with the spine between them](runs/ymir_led-place.png)
 
-**The design is not signed off.** The tile has been through full
-`signoff run`s; the last one (run 12) failed only setup, hold and slew by
-a few picoseconds, and an ECO stage on the routed tile follows it. The top
-has been placed and its clock tree built, but global routing does not yet
-converge, so the top has had no full sign-off run. The RTL is not frozen,
-because the top's routing may call for a change to the buses between the
-deal and the tiles. Open items are listed below and in `signoff/pending`.
+**The design is not signed off.** The tile has been through four full
+`signoff run`s. In the last complete one (run 12) every check passed but
+setup (-22.1 ps), hold at FF (-16.3 ps) and slew (22 pins); the ECO stage
+on the routed tile (run 13) cleared the slew misses but not the timing
+ones. The top has been placed and its clock tree built, with setup and
+hold met after the tree, but global routing does not yet converge, so the
+top has had no full sign-off run. The RTL is not frozen, because the top's
+routing may call for a change to the buses between the deal and the
+tiles. The open items stand below and, row by row, in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,14 +31,14 @@ deal and the tiles. Open items are listed below and in `signoff/pending`.
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 at both levels | `signoff run --only mutants` |
 | tile cells | 44,000 (plan 22,000) | 36,148 synthesized, 40,319 routed | `runs/12-tile-signoff-3.rst` |
 | top cells of its own logic | 30,000, and 1.5 times that synthesized (plan 15,000) | 44,306 synthesized | `runs/03-top-tile-views.rst` |
-| tile setup and hold, SS and FF, both modes | 0 | -22.1 ps setup (6 endpoints), -16.3 ps hold at FF (160 endpoints) before the ECO | `runs/12-tile-signoff-3.rst` |
-| tile slew | Liberty's limit | 22 pins up to 340 ps against 320 ps | `runs/12-tile-signoff-3.rst` |
-| tile DRC, LVS, routing, equivalence, crossings | clean | clean | `runs/12-tile-signoff-3.rst` |
+| tile setup and hold, SS and FF, both modes | 0 | run 12: -22.1 ps setup (6 endpoints), -16.3 ps hold at FF (160); after the ECO: -33.7 ps (102), -16.6 ps (57) | `runs/12-tile-signoff-3.rst`, `runs/13-tile-eco.rst` |
+| tile slew | Liberty's limit | 22 pins up to 340 ps against 320 ps in run 12, none after the ECO | `runs/13-tile-eco.rst` |
+| tile DRC, LVS, routing, equivalence, crossings | clean | clean in run 12; after the ECO, 8 router patches missing from the GDS | `runs/12-tile-signoff-3.rst` |
 | tile static IR drop | 1% (the tile's share of 3%) | 0.16% (1.10 mV) at 5.82 mW | `runs/12-tile-signoff-3.rst` |
 | tile utilization | 60% | 60.0% placed, 66.7% routed with the hold buffers | `make targets`, sign-off |
 | SLVT share | at most 35% a level | tile 19.0% routed, top 13.8% placed | `make targets` |
 | outline | 2:1, plain channels at most 12 um | 2.000; spine 45 um, channels 10.6 um | `make top-check` |
-| top clock skew at SS | within the port budgets | 31 ps over the top's registers, tile pins 5.8 ps apart | `runs/10-top-clock.rst` |
+| top clock skew at SS | within the port budgets | 36 ps over the top's registers, tile pins 5.2 ps apart; after the tree setup +2.3 ps, hold +7.4 ps | `runs/14-top-spine.rst` |
 | top setup and hold after routing | 0 | not routed | `runs/11-top-route.rst` |
 | top static IR drop | 2% | not measured | |
 
