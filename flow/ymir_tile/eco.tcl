@@ -1,6 +1,8 @@
 # Ymir-LED tile timing ECO
 
-# Load both corners and the routed tile with its extracted parasitics
+# Load both corners and the routed tile with the flow's parasitics. They
+# are read, not extracted here, because extraction drops the router's
+# patches from the database.
 define_corners slow fast
 foreach lib $::env(TILE_SLOW_LIBS) {
     read_liberty -corner slow $lib
@@ -13,7 +15,8 @@ source $::env(TILE_FLOW_DIR)/setrc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(YMIR_TILE_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators

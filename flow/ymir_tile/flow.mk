@@ -80,6 +80,10 @@ tile-route: tile-cts
 
 tile-final: tile-route
 	$(call tile_stage,final,route,Finishing,,do-finish do-gds,6_final.odb)
+	@if [ "$$(cat $(TILE_WORK)/final.stamp)" != "$$(cat $(TILE_WORK)/final_spef.stamp 2>/dev/null)" ]; then \
+		cp $(TILE_RESULTS)/6_final.spef $(TILE_WORK)/final.spef && \
+		cp $(TILE_WORK)/final.stamp $(TILE_WORK)/final_spef.stamp; \
+	fi
 
 # Repair the last slew, setup and hold misses on the routed database, then
 # let the flow write the final report, netlist, parasitics and GDS again
@@ -99,7 +103,7 @@ tile-eco: tile-final
 		TILE_SLOW_LIBS="$$slow" TILE_FAST_LIBS="$$fast" TILE_FILL_CELLS="$$fill" \
 			TILE_FLOW_DIR=$(TILE_FLOW) YMIR_TILE_SDC=$(TILE_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 			ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_BUFFER_PS=11 ECO_HOLD_BUFFER_SLOW_PS=30 \
-			ECO_INPUT=$(TILE_WORK)/final.odb ECO_OUTPUT=$(TILE_RESULTS)/6_1_fill.odb \
+			ECO_INPUT=$(TILE_WORK)/final.odb ECO_SPEF=$(TILE_WORK)/final.spef ECO_OUTPUT=$(TILE_RESULTS)/6_1_fill.odb \
 			openroad -no_init -threads $(TILE_CORES) -exit $(TILE_FLOW)/eco.tcl \
 			> $(TILE_WORK)/eco.log 2>&1 && \
 		$(TILE_ORFS) do-6_report do-gds > $(TILE_WORK)/eco_finish.log 2>&1 && \
