@@ -35,9 +35,9 @@ tiles. The open items stand below and, row by row, in `signoff/pending`.
 | tile slew | Liberty's limit | 22 pins up to 340 ps against 320 ps in run 12, none after the ECO | `runs/13-tile-eco.rst` |
 | tile DRC, LVS, routing, equivalence, crossings | clean | clean in run 12; after the ECO, 8 router patches missing from the GDS | `runs/12-tile-signoff-3.rst` |
 | tile static IR drop | 1% (the tile's share of 3%) | 0.16% (1.10 mV) at 5.82 mW | `runs/12-tile-signoff-3.rst` |
-| tile utilization | 60% | 60.0% placed, 66.7% routed with the hold buffers | `make targets`, sign-off |
-| SLVT share | at most 35% a level | tile 19.0% routed, top 13.8% placed | `make targets` |
-| outline | 2:1, plain channels at most 12 um | 2.000; spine 45 um, channels 10.6 um | `make top-check` |
+| tile utilization | 60% | 60.0% placed, 66.7% routed with the hold buffers | `scripts/check_targets.tcl`, sign-off |
+| SLVT share | at most 35% a level | tile 16.8% routed (run 12), top 13.1% placed (run 14), 16.6% over all 681,814 cells | `scripts/check_targets.tcl` |
+| outline | 2:1, plain channels at most 12 um | 626.94 x 313.47 um (2.000); spine 45.09 um, channels 10.58 um, end strips up to 11.88 um | `scripts/check_targets.tcl` on the placed top |
 | top clock skew at SS | within the port budgets | 36 ps over the top's registers, tile pins 5.2 ps apart; after the tree setup +2.3 ps, hold +7.4 ps | `runs/14-top-spine.rst` |
 | top setup and hold after routing | 0 | not routed | `runs/11-top-route.rst` |
 | top static IR drop | 2% | not measured | |
