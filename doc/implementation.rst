@@ -7,7 +7,9 @@ Tile
 The decode tile ``ymir_tile`` is hardened once and placed sixteen times, so
 its outline, pins and grid are set by the top's floorplan. You build it with
 ``make tile-synth``, ``tile-floorplan``, ``tile-place``, ``tile-cts``,
-``tile-route``, ``tile-final`` and ``tile-abstract``. Each target reruns a
+``tile-route``, ``tile-final``, ``tile-eco`` and ``tile-abstract``, which
+writes the timing views and the LEF from the ECO's database
+(``build/ymir_tile/eco.odb``, ``ymir_tile.gds``). Each target reruns a
 stage only when the hash of its inputs, its part of
 ``flow/ymir_tile/config.mk`` or the stage before it has changed, and keeps
 the stage's database as ``build/ymir_tile/STAGE.odb``. Runs use 8 threads.
@@ -133,9 +135,8 @@ Top
 ---
 
 The top level ``ymir_led`` holds the sixteen ``ymir_tile`` macros and
-36,075 cells of its own logic after placement (5,800 um2, of which 7,827
-are flip-flops). The tiles stand in two rows
-of eight with the spine between them, and the top's logic sits in the spine
+36,710 cells of its own logic after placement (5,903 um2, run 14). The
+tiles stand in two rows of eight with the spine between them, and the top's logic sits in the spine
 in the order in which data flows through it, from the west edge to the east
 edge. Every size below follows from the tile's abstract and from three
 settings in ``flow/ymir_led/config.mk`` (``YMIR_SPINE_UM``,
@@ -364,7 +365,7 @@ The bumps of each rail lie on a 50 um grid, with VDD at x = 25 + 50i and
 VSS at x = 50 + 50i, both at y = 25 + 50j. The M8 and M9 straps of VDD run
 at 5 um past every 10 um of the die and those of VSS on the multiples of
 10 um, so that every bump lands on a strap of its own rail. The die holds
-72 bumps on each rail. ``make top-bumps`` writes them for sign-off as three
+78 VDD and 72 VSS bumps. ``make top-bumps`` writes them for sign-off as three
 feed points on the strap under each bump, 6 um apart, because a bump of
 16 um covers that much of the strap.
 
