@@ -52,14 +52,21 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
   spine near the register file, with 1,797 nets over one cut against about
   1,350 tracks in a 30 um spine. The spine is now 45 um, and a shared beat
   bus is the architecture change that would remove about 2,000 of those
-  nets (`runs/11-top-route.rst`). Until the top is routed, its sign-off,
+  nets (`runs/11-top-route.rst`, `runs/14-top-spine.rst`). Until the top is
+  routed, its sign-off,
   flat timing, scan shift on the final netlist, power and IR drop are not
   measured.
-- Tile: the last misses of setup, hold and slew, which the ECO stage
-  (`make tile-eco`) repairs on the routed database; its sign-off run is
-  the next step. The routed tile is at 66.7% utilization against the
-  target of 60%, because of about 3,600 hold buffers, most on the shift
-  paths between neighbouring flip-flops.
+- Tile: setup and hold at the port registers. The input window between
+  the budgets (0 to 80% of the period from the mean clock arrival) is too
+  narrow for the hold buffers that a fast input needs at FF: a path short
+  by 18 ps at FF needs about 30 ps more at SS, where it has about 60 ps of
+  setup slack. The corrected ECO stage holds setup and so left 157 port
+  registers short of hold; its result has not been through sign-off yet.
+  The next attempt is a positive minimum input delay in the tile's budget,
+  which the top then meets against the tile's hold arcs. The routed tile
+  is at 66.7% utilization against the target of 60%, because of about
+  3,600 hold buffers, most on the shift paths between neighbouring
+  flip-flops.
 - The tile and the top's own logic are over their planned cell counts
   (45% and about three times), though under their ceilings.
 - RTL freeze is not declared yet.
