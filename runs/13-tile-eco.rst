@@ -61,3 +61,13 @@ database before extraction, extracts its own input parasitics, starts from
 the flow's final database each time (``build/ymir_tile/final.odb``) and
 writes ``eco.odb`` and ``ymir_tile.gds`` beside it, from which the timing
 views are written.
+
+The corrected stage was run again from the flow's final database. With
+the flow's parasitics and 30 ps a buffer at SS it put in 13 hold buffers
+by hand and left 157 port registers short of hold for want of setup
+slack::
+
+    [INFO FLW-0962] ECO: 13 hold buffers put in by hand, 157 endpoints left for want of setup slack.
+    [INFO FLW-0961] ECO: 159 nets to route again.
+
+Its result has not been through sign-off yet.
