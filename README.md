@@ -10,8 +10,9 @@ deal, return and output logic, the registers and the APB bridge.
 
 ![Placed top level, tiles in two rows of eight with the spine between them](runs/ymir_led-place.png)
 
-**The design is not signed off.** The tile has been through four full
-`signoff run`s. In the last complete one (run 12) every check passed but
+**The design is not signed off.** The tile has been through three full
+`signoff run`s, and a fourth on the ECO's result was stopped after 20 of
+its checks. In the last complete one (run 12) every check passed but
 setup (-22.1 ps), hold at FF (-16.3 ps) and slew (22 pins); the ECO stage
 on the routed tile (run 13) cleared the slew misses but not the timing
 ones. The top has been placed and its clock tree built, with setup and
