@@ -71,3 +71,14 @@ slack::
     [INFO FLW-0961] ECO: 159 nets to route again.
 
 Its result has not been through sign-off yet.
+
+``signoff run signoff/ymir_tile.toml --only slack,electrical,lvs`` on that
+result gave::
+
+    fail setup/func/SS: -0.042881 ns (at least 0), bits.head[0]$_SDFF_PN0_/QN to loop.s3_window[7]$_DFF_P_/D; 14 of 9332 endpoints miss, by 0.2076 ns in all
+    fail hold/func/FF: -0.014678 ns (at least 0), release_gain[0] to release_gain_port[0]$_DFF_P_/D; 137 of 9332 endpoints miss, by 0.6185 ns in all
+    fail slew/func/FF: 38 pins over; worst place5870/A 0.3591 ns (at most 0.32), _43284_/A2 0.325 ns (at most 0.32)
+
+LVS passed, so the missing patches are mended. Setup and slew are worse
+than in run 12, and hold is about the same: the ECO does not close the
+tile. The other checks were not run on this database.

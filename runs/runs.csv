@@ -24,3 +24,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 12-tile-signoff-3,tile,signoff,-22.1,-87.8,-16.3,0,0,40319,5639,port buffers on scan_out; input hold margin 20 ps in the flow; slew 22 pins over; drop 0.16%
 13-tile-eco,tile,eco,-33.7,-1297,-16.6,0,0,,,144 hand hold buffers; slew passed; setup lost on beat_data inputs; 8 patches missing from GDS (LVS)
 14-top-spine,top,cts,2.3,0.0,7.4,,,,,spine 45 um; bus regions at 35%; GRT stopped after 64 overflow iterations
+13-tile-eco,tile,eco,-42.9,-207.6,-14.7,0,0,,,second ECO: 13 hand hold buffers; LVS clean; slew 38 pins over at FF; checks slack, electrical and LVS only

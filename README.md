@@ -14,8 +14,7 @@ deal, return and output logic, the registers and the APB bridge.
 `signoff run`s, and a fourth on the ECO's result was stopped after 20 of
 its checks. In the last complete one (run 12) every check passed but
 setup (-22.1 ps), hold at FF (-16.3 ps) and slew (22 pins); the ECO stage
-on the routed tile (run 13) cleared the slew misses but not the timing
-ones. The top has been placed and its clock tree built, with setup and
+on the routed tile, run twice (run 13), did not close them. The top has been placed and its clock tree built, with setup and
 hold met after the tree, but global routing does not yet converge, so the
 top has had no full sign-off run. The RTL is not frozen, because the top's
 routing may call for a change to the buses between the deal and the
@@ -32,9 +31,9 @@ tiles. The open items stand below and, row by row, in `signoff/pending`.
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 at both levels | `signoff run --only mutants` |
 | tile cells | 44,000 (plan 22,000) | 36,148 synthesized, 40,319 routed | `runs/12-tile-signoff-3.rst` |
 | top cells of its own logic | 30,000, and 1.5 times that synthesized (plan 15,000) | 44,306 synthesized | `runs/03-top-tile-views.rst` |
-| tile setup and hold, SS and FF, both modes | 0 | run 12: -22.1 ps setup (6 endpoints), -16.3 ps hold at FF (160); after the ECO: -33.7 ps (102), -16.6 ps (57) | `runs/12-tile-signoff-3.rst`, `runs/13-tile-eco.rst` |
-| tile slew | Liberty's limit | 22 pins up to 340 ps against 320 ps in run 12, none after the ECO | `runs/13-tile-eco.rst` |
-| tile DRC, LVS, routing, equivalence, crossings | clean | clean in run 12; after the ECO, 8 router patches missing from the GDS | `runs/12-tile-signoff-3.rst` |
+| tile setup and hold, SS and FF, both modes | 0 | run 12: -22.1 ps setup (6 endpoints), -16.3 ps hold at FF (160); after the first ECO -33.7 ps (102) and -16.6 ps (57); after the second -42.9 ps (14) and -14.7 ps (137) | `runs/12-tile-signoff-3.rst`, `runs/13-tile-eco.rst` |
+| tile slew | Liberty's limit | 22 pins up to 340 ps against 320 ps in run 12, none after the first ECO, 38 after the second | `runs/13-tile-eco.rst` |
+| tile DRC, LVS, routing, equivalence, crossings | clean | clean in run 12; 8 router patches missing from the GDS after the first ECO, LVS clean after the second | `runs/12-tile-signoff-3.rst` |
 | tile static IR drop | 1% (the tile's share of 3%) | 0.16% (1.10 mV) at 5.82 mW | `runs/12-tile-signoff-3.rst` |
 | tile utilization | 60% | 60.0% placed, 66.7% routed with the hold buffers | `scripts/check_targets.tcl`, sign-off |
 | SLVT share | at most 35% a level | tile 16.8% routed (run 12), top 13.1% placed (run 14), 16.6% over all 681,814 cells | `scripts/check_targets.tcl` |
@@ -62,7 +61,8 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
   narrow for the hold buffers that a fast input needs at FF: a path short
   by 18 ps at FF needs about 30 ps more at SS, where it has about 60 ps of
   setup slack. The corrected ECO stage holds setup and so left 157 port
-  registers short of hold; its result has not been through sign-off yet.
+  registers short of hold, and on its result sign-off still reads setup
+  -42.9 ps, hold -14.7 ps and 38 pins over the slew limit.
   The next attempt is a positive minimum input delay in the tile's budget,
   which the top then meets against the tile's hold arcs. The routed tile
   is at 66.7% utilization against the target of 60%, because of about
