@@ -35,12 +35,16 @@ set_load 10 [all_outputs]
 # output. An input at 85% left too short a window for the hold buffers that a
 # fast input needs at FF. The tile needs more on its outputs because the scan
 # flops have only QN, so every output register drives its port through an
-# inverter.
+# inverter. No input changes earlier than 30 ps after the mean clock arrival:
+# the top's register and its wire to the tile give that delay, where the tile
+# could give it only by hold buffers that the slow corner pays for. With a
+# minimum of 0, repair left port registers short of hold at FF.
+set ::ymir_tile_input_min 30.0
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max [expr {0.80 * $period}] $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min $::ymir_tile_input_min $inputs
 set_output_delay {*}$outside -max [expr {0.75 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 

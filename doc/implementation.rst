@@ -56,9 +56,10 @@ register, so the paths between two tiles spend most of the period in the
 top. The top is given 80% of the period before a tile input (889 ps) and
 75% after a tile output (833 ps). Outputs keep more time inside the tile
 because the scan flip-flop has only an inverted output, which costs an
-inverter and a buffer on every output. Minimum delays are 0, the driver is
-``BUFx2_ASAP7_75t_R`` and the load 10 fF. The shift mode uses the same
-fractions of 10 ns (``runs/06-tile-budgets.rst``).
+inverter and a buffer on every output. The minimum input delay is 30 ps
+and the minimum output delay 0, the driver is ``BUFx2_ASAP7_75t_R`` and the
+load 10 fF. The shift mode uses the same fractions of 10 ns and the same
+minima (``runs/06-tile-budgets.rst``).
 
 The input share was first 85%. With a minimum delay of 0, a port register's
 input then needs about 50 ps of hold buffering at FF, which is about 80 ps
@@ -67,6 +68,16 @@ nothing and 210 inputs missed hold by up to 50 ps
 (``runs/08-tile-signoff-1.rst``). The top's paths into a tile are timed
 against the tile's Liberty view, which carries the hold buffers, and had far
 more than 5% of the period to spare at placement.
+
+At 80% with a minimum of 0, repair still left the port registers short at
+FF (-16.3 ps at 160 endpoints in ``runs/12-tile-signoff-3.rst``): a port
+register whose clock leaf is late needs about 18 ps more at FF, which costs
+about 30 ps at SS, and repair declined it. The minimum input delay is
+therefore 30 ps. Every tile input is driven by a register of the top or of
+another tile across at least the halo and a stretch of spine, whose clock
+to output and wire give that much at FF, and the top's flat timing checks
+it against the tile's hold arcs. The flow repairs hold to 20 ps under the
+minimum (``post_cts.tcl``).
 
 Flow settings
 ~~~~~~~~~~~~~
@@ -117,10 +128,11 @@ from band to band, and returns south through the outer one. Each
 ``scan_out`` gets its own buffer. The own floorplan check traces both
 chains and fails on a cut chain.
 
-The flow repairs input hold against a minimum input delay of -20 ps in
-``post_cts.tcl``, while the SDC keeps 0 for sign-off, because routing
-moved the port registers' clocks by up to 19 ps at FF
-(``runs/09-tile-signoff-2.rst``).
+The flow repairs input hold against a minimum input delay 20 ps under the
+SDC's in ``post_cts.tcl`` (10 ps against 30 ps), while sign-off reads the
+SDC's, because routing moved the port registers' clocks by up to 19 ps at
+FF (``runs/09-tile-signoff-2.rst``). Repair keeps every slew 10% under its
+limit (``SLEW_MARGIN``), since routing added up to 6% in run 12.
 
 The ECO stage (``make tile-eco``, ``eco.tcl``) works on the routed
 database. It reads the flow's parasitics at both corners, runs

@@ -26,7 +26,7 @@ reason = "scan flip-flops and chains are put in by the layout flow"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.8889]
+input_ns = [0.03, 0.8889]
 output_ns = [0.0, 0.8333]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
@@ -34,7 +34,7 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 8.0]
+input_ns = [0.03, 8.0]
 output_ns = [0.0, 7.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10

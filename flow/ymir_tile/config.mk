@@ -45,6 +45,8 @@ export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TILE_FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/gate.tcl
+# Repair slew to 10% under the limit: routing added up to 6% (runs/12).
+export SLEW_MARGIN = 10
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -49,7 +49,10 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 global_route -start_incremental
 repair_design -verbose
-repair_timing -setup -setup_margin 5 -verbose
+# Sign-off read an input path 6 ps slower than this stage's own extraction
+# did (-0.2 ps against +5.9 ps in sign-off run 15), so setup is repaired
+# with 12 ps to spare.
+repair_timing -setup -setup_margin 12 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
 # Delay the D input of each register that still misses hold at FF by whole

@@ -8,8 +8,9 @@ set_propagated_clock [all_clocks]
 
 # Repair input hold with 20 ps to spare. After a repair with the stock
 # margin alone, routing moved the port registers' clocks at FF and left
-# 104 inputs up to 9 ps short. Sign-off keeps the minimum input delay of 0.
-set_input_delay {*}[at_mean_arrival core_clk] -min -20 [all_inputs -no_clocks]
+# 104 inputs up to 9 ps short. Sign-off keeps the SDC's minimum input delay.
+set_input_delay {*}[at_mean_arrival core_clk] -min [expr {$::ymir_tile_input_min - 20}] \
+    [all_inputs -no_clocks]
 estimate_parasitics -placement
 
 # Repair setup and hold
