@@ -238,7 +238,8 @@ Spine
 
 The spine must carry the wires that run east and west and hold the top's
 cells. The busiest cut across it is not at the middle but just east of the
-deal, where every tile's job and beat buses leave the west-end logic: at
+deal, where every tile's job buses and the shared beat bus leave the
+west-end logic: at
 x = 170 um the placed top of run 11 had 1,797 nets across the cut, against
 1,227 at the middle. A spine of 30 um offers about 1,860 horizontal tracks
 on M2, M4 and M6 before the router's derating, and global routing stopped
@@ -485,3 +486,43 @@ place.
      - pclk
      - APB bridge
      - west to east
+
+Routing
+~~~~~~~
+
+The top routes signals on M2 to M7. Over the tiles, which use M1 to M5,
+only M6 and M7 are free, so nearly all of the top's wiring runs in the
+spine and the channels. The beat data are one broadcast register of 128
+bits in ``bs_route`` that every tile watches for its own substreams, so the
+buses across the spine are the per-tile job, issue, release, result,
+return, lane and configuration groups.
+
+The tree builder gives the root net of each gated branch a non-default
+rule of double spacing (450 nets at the top). The global router gives such
+rules up a few dozen nets at a time where they stand in congestion, and
+starts another 30 rounds of rip-up after each, so the first routes never
+ended (``runs/14-top-spine.rst``). ``route_setup.tcl``
+(``PRE_GLOBAL_ROUTE_TCL``) takes the rule off every clock net before global
+routing. With the rules off, FastRoute ended after its 30 rounds (63
+minutes) with 192 gcell edges over capacity, 123 of them on M6. The
+global router is now CUGR (``-use_cugr``), which ends in under a minute,
+and it may leave overflow (``-allow_congestion``) for detailed routing to
+take up. The flow's repair between global and detailed routing is left
+out (``SKIP_INCREMENTAL_REPAIR``): on the FastRoute result it took 28
+minutes for 529 buffers and then stopped, because it had put a buffer over
+a tile, out of legalization's reach (DPL-0036). The timing that the flow
+estimates from CUGR's routes is not usable (a worst slack of -1.4 ns from
+wires of 80 fF whose guides run about 110 um), so the top's timing is
+judged on the routed database (``runs/16-top-route.rst``).
+
+Detailed routing stops after ten rounds (``DETAILED_ROUTE_END_ITERATION``).
+In run 16 it reached 377 violations after the tenth round and 246 after
+the seventeenth, three hours in on 7 threads; the rounds after the tenth
+gained a few dozen each. What is left is judged by sign-off's routing and
+DRC checks on the routed top.
+
+The top can be placed and its tree built against early views of the tile
+(``make tile-abstract-early``, from the tile's clock tree database with
+wires estimated from placement), while the tile is routed; finishing, and
+with it the final report and sign-off, always read the routed tile's
+views (``TOP_FINAL_VIEWS`` in ``flow/ymir_led/flow.mk``).

@@ -7,12 +7,18 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/ymir_led/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/ymir_led/base
 FLOW_HOME ?= /opt/orfs/flow
 
-# Threads are pinned so that runs repeat exactly
+# Threads are pinned so that runs repeat exactly: four up to the clock tree,
+# beside an eight-thread tile run, and ten for routing and finishing, when
+# the tile is done
 TOP_CORES := 4
+TOP_ROUTE_CORES := 10
 
-# The tile flow's abstract, or another folder of views given on the command line
+# The tile flow's abstract, or another folder of views given on the command
+# line, such as the early views (tile-abstract-early). Finishing, and so the
+# final report and sign-off, always take the routed tile's views.
 TOP_TILE_VIEWS ?= build/ymir_tile
 TOP_TILE_FILES = $(addprefix $(abspath $(TOP_TILE_VIEWS))/,ymir_tile.lef ymir_tile_slow.lib ymir_tile_fast.lib)
+TOP_FINAL_VIEWS := $(TOP_ROOT)/build/ymir_tile
 
 # DONT_USE_CELLS must be given here because the platform overwrites it.
 # DFFHQx4 has no scan twin, so synthesis must map to DFFHQN. Synthesis also
@@ -37,8 +43,9 @@ TOP_PLACE_INPUTS = $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/scan_stitch.tcl \
 TOP_CTS_INPUTS = $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_report.tcl \
 	$(TOP_FLOW)/clock_balance.tcl \
 	$(TOP_FLOW)/post_cts.tcl $(TOP_ROOT)/constraints/ymir_led.sdc
-TOP_ROUTE_INPUTS =
-TOP_FINAL_INPUTS = $(abspath $(TOP_TILE_VIEWS))/ymir_tile.gds
+TOP_ROUTE_INPUTS = $(TOP_FLOW)/route_setup.tcl
+TOP_FINAL_INPUTS = $(addprefix $(TOP_FINAL_VIEWS)/,ymir_tile.lef ymir_tile_slow.lib ymir_tile_fast.lib) \
+	$(TOP_FINAL_VIEWS)/ymir_tile.gds
 
 # Print the settings of config.mk under the named headings, without
 # comments, so that a comment edit or a later stage's setting reruns nothing
@@ -50,14 +57,14 @@ top_section = awk '/^\# (Sources|Tile views|Corners|Synthesis|Floorplan|Placemen
 # before, inputs, cells kept off, ORFS steps, result, config.mk sections.
 define top_stage
 @mkdir -p $(TOP_WORK)/stamps; \
-hash=$$( { cat $(3) /dev/null $(if $(2),$(TOP_WORK)/stamps/$(2).sha); $(call top_section,$(7)); echo '$(4) $(TOP_CORES)'; } | sha256sum | cut -c1-64 ); \
+hash=$$( { cat $(3) /dev/null $(if $(2),$(TOP_WORK)/stamps/$(2).sha); $(call top_section,$(7)); echo '$(4) $(or $(8),$(TOP_CORES))'; } | sha256sum | cut -c1-64 ); \
 if [ -f $(TOP_RESULTS)/$(6) ] && [ "$$hash" = "$$(cat $(TOP_WORK)/stamps/$(1).sha 2>/dev/null)" ]; then \
 	echo "top-$(1): inputs unchanged, keeping $(6)"; \
 else \
 	echo "top-$(1): running $(5)"; \
 	rm -f $(TOP_WORK)/stamps/$(1).sha; \
 	start=$$(date +%s); \
-	$(TOP_ORFS) DONT_USE_CELLS='$(4)' $(5) && \
+	$(TOP_ORFS) NUM_CORES=$(or $(8),$(TOP_CORES)) DONT_USE_CELLS='$(4)' $(5) && \
 	echo "$$hash" > $(TOP_WORK)/stamps/$(1).sha && \
 	echo "top-$(1): done in $$(( $$(date +%s) - start )) s"; \
 fi
@@ -87,10 +94,13 @@ top-cts: top-place
 	$(call top_stage,cts,place,$(TOP_CTS_INPUTS),$(TOP_DONT_USE),do-cts,4_cts.odb,Clock tree)
 
 top-route: top-cts
-	$(call top_stage,route,cts,$(TOP_ROUTE_INPUTS),$(TOP_DONT_USE),do-route,5_route.odb,Routing)
+	$(call top_stage,route,cts,$(TOP_ROUTE_INPUTS),$(TOP_DONT_USE),do-route,5_route.odb,Routing,$(TOP_ROUTE_CORES))
 
 top-final: top-route
-	$(call top_stage,final,route,$(TOP_FINAL_INPUTS),$(TOP_DONT_USE),do-finish do-gds,6_final.gds,Finishing)
+	@for view in $(TOP_FINAL_INPUTS); do \
+		test -s $$view || { echo "top-final: missing $$view, run make tile-abstract"; exit 1; }; \
+	done
+	$(call top_stage,final,route,$(TOP_FINAL_INPUTS),$(TOP_DONT_USE),YMIR_TILE_VIEWS=$(TOP_FINAL_VIEWS) do-finish do-gds,6_final.gds,Finishing,$(TOP_ROUTE_CORES))
 
 # Own floorplan and scan check on the placed top, and its failing case
 top-check: top-place
