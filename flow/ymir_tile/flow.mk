@@ -57,7 +57,7 @@ else \
 fi
 endef
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-abstract
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-abstract tile-abstract-early
 .PHONY: tile-check tile-check-test tile-picture
 
 tile-synth:
@@ -117,21 +117,42 @@ tile-eco: tile-final
 
 # Write each corner's timing view in a session of its own, since with several
 # corners loaded the fast view takes the slow clock-to-output delays.
+# Arguments: database, parasitics (empty: estimated from placement), folder.
+define tile_views
+for corner in slow fast typical; do \
+	echo "tile-abstract: writing the $$corner view in $(3)"; \
+	case $$corner in slow) key=SLOW_LIB_FILES;; fast) key=FAST_LIB_FILES;; *) key=TC_NLDM_LIB_FILES;; esac; \
+	libs=$$($(TILE_ORFS) print-$$key | sed -n "s/^$$key: //p"); \
+	TILE_CORNER=$$corner TILE_LIBS="$$libs" TILE_DB=$(1) TILE_SPEF=$(2) TILE_VIEWS_DIR=$(3) \
+		YMIR_TILE_SDC=$(TILE_SDC) TILE_FLOW_DIR=$(TILE_FLOW) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		openroad -no_init -threads $(TILE_CORES) -exit $(TILE_FLOW)/abstract.tcl \
+		> $(3)/abstract_$$corner.log 2>&1 || { tail -20 $(3)/abstract_$$corner.log; exit 1; }; \
+done
+endef
+
 tile-abstract: tile-eco
 	@hash=$$(cat $(TILE_WORK)/eco.stamp $(TILE_ABSTRACT_INPUTS) | sha256sum | cut -c1-32); \
 	if [ -f $(TILE_WORK)/ymir_tile.lef ] && [ "$$hash" = "$$(cat $(TILE_WORK)/abstract.stamp 2>/dev/null)" ]; then \
 		echo "tile-abstract: inputs unchanged"; \
 	else \
 		rm -f $(TILE_WORK)/abstract.stamp; \
-		for corner in slow fast typical; do \
-			echo "tile-abstract: writing the $$corner view"; \
-			case $$corner in slow) key=SLOW_LIB_FILES;; fast) key=FAST_LIB_FILES;; *) key=TC_NLDM_LIB_FILES;; esac; \
-			libs=$$($(TILE_ORFS) print-$$key | sed -n "s/^$$key: //p"); \
-			TILE_CORNER=$$corner TILE_LIBS="$$libs" TILE_WORK=$(TILE_WORK) YMIR_TILE_SDC=$(TILE_SDC) \
-				TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
-				openroad -no_init -threads $(TILE_CORES) -exit $(TILE_FLOW)/abstract.tcl \
-				> $(TILE_WORK)/abstract_$$corner.log 2>&1 || { tail -20 $(TILE_WORK)/abstract_$$corner.log; exit 1; }; \
-		done && echo "$$hash" > $(TILE_WORK)/abstract.stamp; \
+		$(call tile_views,$(TILE_WORK)/eco.odb,$(TILE_RESULTS)/6_final.spef,$(TILE_WORK)) && \
+		echo "$$hash" > $(TILE_WORK)/abstract.stamp; \
+	fi
+
+# Early views from the clock tree's database, with wires estimated from
+# placement, so that the top can be placed and its tree built while the
+# tile is routed: make top-cts TOP_TILE_VIEWS=build/ymir_tile/early. The
+# top is finished against the routed tile's views.
+tile-abstract-early: tile-cts
+	@mkdir -p $(TILE_WORK)/early; \
+	hash=$$(cat $(TILE_WORK)/cts.stamp $(TILE_ABSTRACT_INPUTS) $(TILE_FLOW)/setrc.tcl | sha256sum | cut -c1-32); \
+	if [ -f $(TILE_WORK)/early/ymir_tile.lef ] && [ "$$hash" = "$$(cat $(TILE_WORK)/early/abstract.stamp 2>/dev/null)" ]; then \
+		echo "tile-abstract-early: inputs unchanged"; \
+	else \
+		rm -f $(TILE_WORK)/early/abstract.stamp; \
+		$(call tile_views,$(TILE_WORK)/cts.odb,,$(TILE_WORK)/early) && \
+		echo "$$hash" > $(TILE_WORK)/early/abstract.stamp; \
 	fi
 
 # Own floorplan and scan check on the placed tile
