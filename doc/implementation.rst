@@ -521,8 +521,12 @@ the seventeenth, three hours in on 7 threads; the rounds after the tenth
 gained a few dozen each. What is left is judged by sign-off's routing and
 DRC checks on the routed top.
 
-The top can be placed and its tree built against early views of the tile
-(``make tile-abstract-early``, from the tile's clock tree database with
-wires estimated from placement), while the tile is routed; finishing, and
-with it the final report and sign-off, always read the routed tile's
-views (``TOP_FINAL_VIEWS`` in ``flow/ymir_led/flow.mk``).
+The top is synthesized, placed, given its tree and routed against early
+views of the tile (``make tile-abstract-early``: the clock tree's database
+with wires estimated from placement, one corner a session), so that it
+runs while the tile is routed. Finishing, and with it the final report and
+sign-off, read the routed tile's views (``TOP_FINAL_VIEWS`` in
+``flow/ymir_led/flow.mk``). The early views' clock-to-output delays are
+longer than the routed tile's: 406 against 389 ps on average at SS and 239
+against 230 ps at FF, so the top's tree, balanced to the early views, is
+judged for hold at the tile's outputs by sign-off on the routed views.

@@ -13,10 +13,12 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_CORES := 4
 TOP_ROUTE_CORES := 10
 
-# The tile flow's abstract, or another folder of views given on the command
-# line, such as the early views (tile-abstract-early). Finishing, and so the
-# final report and sign-off, always take the routed tile's views.
-TOP_TILE_VIEWS ?= build/ymir_tile
+# The top is synthesized, placed, given its tree and routed against the
+# tile's early views (tile-abstract-early), so that it can start while the
+# tile is routed, or against another folder of views given on the command
+# line. Finishing, and so the final report and sign-off, always take the
+# routed tile's views.
+TOP_TILE_VIEWS ?= build/ymir_tile/early
 TOP_TILE_FILES = $(addprefix $(abspath $(TOP_TILE_VIEWS))/,ymir_tile.lef ymir_tile_slow.lib ymir_tile_fast.lib)
 TOP_FINAL_VIEWS := $(TOP_ROOT)/build/ymir_tile
 
@@ -70,12 +72,15 @@ else \
 fi
 endef
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-check top-check-test top-image top-bumps
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-check top-check-test top-image top-image-final top-bumps
 
-# Build the tile's views when the tile flow's own folder is used
+# Build the tile's views when one of the tile flow's own folders is used
 top-views:
 ifeq ($(TOP_TILE_VIEWS),build/ymir_tile)
 	$(MAKE) --no-print-directory tile-abstract
+endif
+ifeq ($(TOP_TILE_VIEWS),build/ymir_tile/early)
+	$(MAKE) --no-print-directory tile-abstract-early
 endif
 	@for view in $(TOP_TILE_FILES); do \
 		test -s $$view || { echo "top-views: missing $$view"; exit 1; }; \
@@ -96,7 +101,7 @@ top-cts: top-place
 top-route: top-cts
 	$(call top_stage,route,cts,$(TOP_ROUTE_INPUTS),$(TOP_DONT_USE),do-route,5_route.odb,Routing,$(TOP_ROUTE_CORES))
 
-top-final: top-route
+top-final: top-route tile-abstract
 	@for view in $(TOP_FINAL_INPUTS); do \
 		test -s $$view || { echo "top-final: missing $$view, run make tile-abstract"; exit 1; }; \
 	done
@@ -117,6 +122,13 @@ top-image: top-place
 	mkdir -p $(TOP_ROOT)/runs
 	klayout -b -r $(TOP_FLOW)/image.py -rd boxes=$(TOP_WORK)/place.boxes \
 		-rd image=$(TOP_ROOT)/runs/ymir_led-place.png
+
+# Layout picture of the finished top
+top-image-final: top-final
+	IMAGE_DB=$(TOP_RESULTS)/6_final.odb IMAGE_BOXES=$(TOP_WORK)/final.boxes \
+		openroad -no_init -no_splash -exit -threads 1 $(TOP_FLOW)/image.tcl
+	klayout -b -r $(TOP_FLOW)/image.py -rd boxes=$(TOP_WORK)/final.boxes \
+		-rd image=$(TOP_ROOT)/runs/ymir_led-final.png
 
 # Bump feed points for the [power] table of the sign-off configuration, which
 # includes the committed file
