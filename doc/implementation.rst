@@ -527,6 +527,7 @@ with wires estimated from placement, one corner a session), so that it
 runs while the tile is routed. Finishing, and with it the final report and
 sign-off, read the routed tile's views (``TOP_FINAL_VIEWS`` in
 ``flow/ymir_led/flow.mk``). The early views' clock-to-output delays are
-longer than the routed tile's: 406 against 389 ps on average at SS and 239
+longer than the routed tile's: over the 58 output arcs, at the smallest
+slew and load, 406 against 389 ps on average at SS and 239
 against 230 ps at FF, so the top's tree, balanced to the early views, is
 judged for hold at the tile's outputs by sign-off on the routed views.

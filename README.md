@@ -8,13 +8,16 @@ network. It is built in ASAP7 at 900 MHz as one decode tile (`ymir_tile`),
 placed sixteen times, and a top level (`ymir_led`) that holds the input,
 deal, return and output logic, the registers and the APB bridge.
 
-![Placed top level, tiles in two rows of eight with the spine between them](runs/ymir_led-place.png)
+![Routed top level, tiles in two rows of eight with the spine between them](runs/ymir_led-final.png)
 
-**The design is not signed off.** The tile (`ymir_tile`) is: its last
-full `signoff run` gave SIGNOFF PASS with 26 checks passed, setup +3.8 ps
-and hold +5.2 ps (`runs/15-tile-budget.rst`). The top (`ymir_led`) is
-being routed; it has had no full sign-off run yet. The RTL is frozen (see
-below). The open items stand below and, row by row, in `signoff/pending`.
+**The design is not signed off.** The tile (`ymir_tile`) is: its full
+`signoff run` gave SIGNOFF PASS in run 15 and again, with the same
+recorded figures, when it was rebuilt from a clean build folder in run 17
+(setup +3.8 ps, hold +5.2 ps). The top (`ymir_led`) has had its first
+full `signoff run` in run 17: SIGNOFF FAIL, with 23 checks passed and
+routing, DRC, LVS, slack, clocks and electrical failed
+(`runs/17-top-signoff.rst`). The RTL is frozen (see below). The open
+items stand below and, row by row, in `signoff/pending`.
 
 ## Targets and results
 
@@ -26,17 +29,21 @@ below). The open items stand below and, row by row, in `signoff/pending`.
 | coverage, lines and branches | 90% | top 100% and 99.6%, tile 100% and 98.9% | `signoff run --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 at both levels | `signoff run --only mutants` |
 | tile cells | 44,000 (plan 22,000) | 36,148 synthesized, 40,385 routed | `runs/15-tile-budget.rst` |
-| top cells of its own logic | 30,000, and 1.5 times that synthesized (plan 15,000) | 44,306 synthesized | `runs/03-top-tile-views.rst` |
+| top cells of its own logic | 30,000, and 1.5 times that synthesized (plan 15,000) | 44,306 synthesized (run 03); sign-off counts 34,369 synthesized and 47,462 routed in run 17 | `runs/03-top-tile-views.rst`, `runs/17-top-signoff.rst` |
 | tile setup and hold, SS and FF, both modes | 0 | +3.8 ps setup at SS, +5.2 ps hold at FF (SIGNOFF PASS) | `runs/15-tile-budget.rst` |
 | tile slew | Liberty's limit | no pin over | `runs/15-tile-budget.rst` |
 | tile DRC, LVS, routing, equivalence, crossings | clean | clean | `runs/15-tile-budget.rst` |
 | tile static IR drop | 1% (the tile's share of 3%) | 0.16% (1.10 mV) at 5.82 mW | `runs/15-tile-budget.rst` |
 | tile utilization | 60% | 66.7% routed with 3,658 hold buffers, most on shift paths (not met) | `scripts/check_targets.tcl` |
-| SLVT share | at most 35% a level | tile 17.3% routed (run 15), top 13.1% placed (run 14), 16.6% over all 681,814 cells | `scripts/check_targets.tcl` |
-| outline | 2:1, plain channels at most 12 um | 626.94 x 313.47 um (2.000); spine 45.09 um, channels 10.58 um, end strips up to 11.88 um | `scripts/check_targets.tcl` on the placed top |
-| top clock skew at SS | within the port budgets | 36 ps over the top's registers, tile pins 5.2 ps apart; after the tree setup +2.3 ps, hold +7.4 ps | `runs/14-top-spine.rst` |
-| top setup and hold after routing | 0 | not routed | `runs/11-top-route.rst` |
-| top static IR drop | 2% | not measured | |
+| SLVT share | at most 35% a level | tile 17.3%, top 10.5% routed, 16.8% over all 693,622 cells (run 17) | `scripts/check_targets.tcl` |
+| outline | 2:1, plain channels at most 12 um | 626.94 x 313.47 um (2.000); spine 45.09 um, channels 10.58 um, end strips up to 11.88 um | `scripts/check_targets.tcl` on the routed top |
+| top setup and hold after routing, SS and FF | 0 | setup -1.827 ns at SS (1,804 endpoints, TNS -808.6 ns), hold -47.3 ps at FF (462 endpoints); shift setup +4.15 ns (not met) | `runs/17-top-signoff.rst` |
+| top slew, clock-pin slew | Liberty's limit, 60 ps | 5,320 pins over, worst 2.707 ns; clock pins 141.8 ps at 152 pins (not met) | `runs/17-top-signoff.rst` |
+| top DRC, LVS, routing | clean | 45 DRC markers, 39 shorts, 380 router violations, all at the register region (not met) | `runs/17-top-signoff.rst` |
+| top static IR drop | 2% | 0.74% (5.18 mV), bumps as sources | `runs/17-top-signoff.rst` |
+| power, sustained workload | | 102.52 mW, 93.17 mW of it in the tiles | `runs/17-top-signoff.rst` |
+| scan shift | every chain | tile 2 of 2 chains, top 35 of 35 (81,848 flops) | `scripts/scan_shift.sh` |
+| flat timing across both levels | 0 | not measured: the script's annotation check refused the top's SPEF | `runs/17-top-signoff.rst` |
 
 NUM_CLASSES is 6, the value in the accepted range of 6 to 10 that comes
 nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
@@ -44,15 +51,19 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
 
 ## Open items
 
-- Top: routing and sign-off. Global routing did not end in runs 11 and 14
-  because the router gave up the clock roots' non-default rules a few
-  dozen nets at a time, each time after another 30 rounds; with the rules
-  taken off it ended with 192 gcell edges over capacity (FastRoute) or
-  114 gcells (CUGR). The beat data are already one broadcast bus, so the
-  shared beat bus that runs 11 and 14 proposed is no change
-  (`runs/16-top-route.rst`). Until the top is routed and signed off, its
-  flat timing, scan shift on the final netlist, power and IR drop are not
-  measured.
+- Top: sign-off. The first full run (run 17) failed routing, DRC, LVS,
+  slack, clocks and electrical. The router's 380 leftover violations, the
+  39 shorts, the 45 DRC markers, the clock-pin slew and the hold misses
+  all lie in the middle of the register region, where tree and hold
+  buffers bring the cells to 78% of a 30 x 42 um box: each of the 160
+  clock gates there has a tree of three BUFx24. The setup and slew misses
+  (worst 2.7 ns of slew) sit on nets that routed longer than placement
+  estimated, with no repair after routing. Next: smaller clock buffers
+  below the gates, a looser register region, and an ECO stage on the
+  routed top (`runs/17-top-signoff.rst`).
+- Top: flat timing across both levels is not measured. The script's own
+  annotation check refused the run, because 32,076 of the top's drivers
+  found no parasitics in the SPEF that sign-off writes for the top.
 - Tile: utilization. The routed tile is at 66.7% against the target of
   60%, because of 3,658 hold buffers, most on the shift paths between
   neighbouring flip-flops (`runs/15-tile-budget.rst`).
@@ -65,7 +76,9 @@ The RTL is frozen at commit 2e7b68d (*Register the output FIFO's pop before
 it reaches the west end*, review row R16), the last change under `rtl/`.
 The first full pass at both levels left no miss that the RTL causes: the
 tile's last setup and hold misses were closed in its constraints and by
-its ECO stage, and the top met setup and hold after its clock tree. A
+its ECO stage, and the top's misses after routing (run 17) come from the
+clock and hold buffers crowded in the register region and from nets left
+unrepaired after routing, not from its logic. A
 later change to `rtl/` needs a reason from a report, a review row or a
 failing test, named in its commit message. Coverage runs in CI from the
 freeze on (`make ci`).
@@ -82,7 +95,9 @@ lock,design,bench,coverage` on the tile, takes the tile through placement
 with its own floorplan and scan chain check, and runs `signoff run --early`
 on the placed tile and on the top's netlist.
 
-`make signoff` builds both levels from a clean checkout, runs `signoff run`
+`make signoff` builds both levels from a clean checkout (the top up to
+routing against the tile's early views from its clock tree database, and
+finished against the routed tile's views), runs `signoff run`
 on the tile and then on the top, and then the project's own checks: the
 four-state reset simulation (`make xcheck`), the SLVT, utilization, outline
 and channel check (`make targets`, with its failing cases in `make
