@@ -90,15 +90,26 @@ Own checks on the routed top
   17.3% and utilization 66.7% (FAIL, target 55 to 65%, 60% planned).
 - Four-state reset simulation (``make xcheck``): 499 cycles, no control
   output unknown, and the run without resets refused.
-- Flat timing (``make flat``): all four sessions (func and shift at SS and
-  FF) linked the 693,622 cells and read the 17 SPEF files, then stopped on
-  the script's own annotation check: 32,076 loaded drivers of the top
-  (first bitstream/_2523_/Y) and 10,143 partly annotated. The top's SPEF
-  from sign-off has the divider '|', and its names, such as
-  ``ranking/parameter_prefix\[14\]$_DFF_P_``, were not found in the
-  netlist, which spells them as escaped names. A copy with each '/'
-  escaped was tried and was not matched either. No flat figure is
-  therefore given.
+- Flat timing (``make flat``, ``runs/17-flat-timing.rst``): both levels'
+  netlists and sign-off's parasitics, 693,622 cells, each mode at SS and
+  FF. The top's SPEF has the divider '|' and spells the netlist's escaped
+  names with a bare '/'; the first try stopped on the script's own
+  annotation check (32,076 loaded drivers of the top without parasitics),
+  and the script now reads such a SPEF through a copy with the divider '/'
+  and each '/' in a name escaped. Results (ps)::
+
+      mode   corner  setup WNS  setup TNS  failing  hold WNS  hold THS  failing
+      func   SS      -1887.8    -868862.9  1969     -21.8     -170.0    22
+      func   FF      -1290.2    -344784.3  947      -47.3     -5387.0   457
+      shift  SS      +4148.3    0          0        -21.8     -170.0    22
+      shift  FF      +4458.5    0          0        -47.3     -5387.0   457
+
+  The worst setup path crosses the tile boundary: tiles[2] result_position
+  to tiles[0] return_residual_port, -1887.8 ps at SS. Hold inside the
+  tiles is met (worst +18.8 ps at SS, +5.2 ps at FF) and across their
+  boundaries too (+71.8 and +17.6 ps). Setup inside one tile misses at 3
+  endpoints at SS (-1161.5 ps) and 11 at FF (-605.4 ps), where the tile
+  alone meets setup; those paths were not read further.
 
 Causes read from the reports
 ----------------------------

@@ -163,6 +163,18 @@ if {[llength $blocks]} { say "[llength $blocks] instances of $block: [lrange $bl
 
 # Read parasitics, the top's own and the block's once for every instance
 proc read_parasitics {path instances} {
+    global out
+    # A SPEF whose divider is not '/' spells the flat netlist's escaped names,
+    # such as \ranking/net12836, with a bare '/', which the reader does not
+    # match to the netlist's names. Read a copy with the divider '/' and each
+    # '/' inside a name escaped, as the netlist has them.
+    if {[spef_header $path DIVIDER] ne "/"} {
+        set copy [file join $out [file rootname [file tail $path]]_divider.spef]
+        exec sed -e {s#^\*DIVIDER .*#*DIVIDER /#} -e {/^\*DIVIDER/!s#\([^\\]\)/#\1\\/#g} $path > $copy
+        need_file $copy "copy of $path"
+        say "read $path through a copy with the divider '/'"
+        set path $copy
+    }
     sta::set_path_divider [spef_header $path DIVIDER]
     if {![llength $instances]} {
         read_spef $path

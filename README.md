@@ -43,7 +43,7 @@ items stand below and, row by row, in `signoff/pending`.
 | top static IR drop | 2% | 0.74% (5.18 mV), bumps as sources | `runs/17-top-signoff.rst` |
 | power, sustained workload | | 102.52 mW, 93.17 mW of it in the tiles | `runs/17-top-signoff.rst` |
 | scan shift | every chain | tile 2 of 2 chains, top 35 of 35 (81,848 flops) | `scripts/scan_shift.sh` |
-| flat timing across both levels | 0 | not measured: the script's annotation check refused the top's SPEF | `runs/17-top-signoff.rst` |
+| flat timing across both levels | 0 | func setup -1887.8 ps at SS, -1290.2 ps at FF; hold -21.8 ps at SS, -47.3 ps at FF; shift setup met (not met) | `runs/17-flat-timing.rst` |
 
 NUM_CLASSES is 6, the value in the accepted range of 6 to 10 that comes
 nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
@@ -61,9 +61,10 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
   estimated, with no repair after routing. Next: smaller clock buffers
   below the gates, a looser register region, and an ECO stage on the
   routed top (`runs/17-top-signoff.rst`).
-- Top: flat timing across both levels is not measured. The script's own
-  annotation check refused the run, because 32,076 of the top's drivers
-  found no parasitics in the SPEF that sign-off writes for the top.
+- Top: flat timing across both levels misses as the top's own timing
+  does: setup -1887.8 ps at SS on a path from one tile through the top to
+  another, hold -47.3 ps at FF at the top's registers; hold inside and
+  across the tiles is met (`runs/17-flat-timing.rst`).
 - Tile: utilization. The routed tile is at 66.7% against the target of
   60%, because of 3,658 hold buffers, most on the shift paths between
   neighbouring flip-flops (`runs/15-tile-budget.rst`).
