@@ -137,10 +137,15 @@ Next steps
   {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}`` cut the BUFx24 from 1,453 to
   347 and the hot spot's cover from 78 to 70%; skew at the registers rose
   from 40 to 58 ps, and the flow's estimate after the tree was setup
-  +0.35 ps, hold +9.68 ps. Its route (CUGR wire overflow 58,950, then
-  44,584, 14,526 and 12,048 violations after the first three detailed
-  rounds) had not ended when this record was written, so it decides
-  nothing yet.
+  +0.35 ps, hold +9.68 ps. Routed with the same settings (CUGR wire
+  overflow 58,950; 1 h 44 min on 10 threads, 23.8 GB), detailed routing
+  left 25 violations after its ten rounds, against 380::
+
+      44584 14526 12048 1763 706 474 378 235 170 78 25
+
+  18 of the 25 still lie in the 20 um square at (200, 140). That database
+  was not finished or signed off. The change is not in the committed flow
+  yet, so that ``make`` still rebuilds run 17.
 - An ECO stage on the routed top: repair_design and repair_timing on the
   routed parasitics, legalization with the tiles' halos kept, an
   incremental route.

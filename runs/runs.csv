@@ -29,3 +29,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 16-top-route,top,drt,,,,,246,,,CUGR global route with the clock rules taken off; 246 violations after 17 detailed rounds (3 h at 7 threads); stopped by the session's end, no database
 17-top-signoff,top,signoff,-1826.7,-808600,-47.3,,45,47462,7253,first full sign-off of the top: FAIL in routing, drc, lvs, slack, clocks and electrical, all at the register region's hot spot or on nets that no repair after routing buffered; 23 checks passed
 17-top-signoff,tile,signoff,3.8,0.0,5.2,0,0,40385,5644,tile rebuilt from a clean build folder; SIGNOFF PASS, record check equal to run 15
+17-top-clock-buffers,top,drt,,,,,25,,,experiment from run 17's placement: tree buffers BUFx8 and BUFx4 in place of BUFx24; 25 router violations after ten rounds against 380; not finished or signed off
