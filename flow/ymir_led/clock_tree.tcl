@@ -155,4 +155,11 @@ foreach inst [$block getInsts] {
 # splits the list at spaces and finds each name as the database spells it,
 # so the names are joined rather than passed as a list.
 lappend clock_nets pclk
-set ::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "] -sink_clustering_enable -repair_clock_nets]
+# The builder's own choice was BUFx24 for root, leaf and characterization
+# buffer alike, so that each clock gate of about eight gain registers got
+# three BUFx24, and the register region's cells covered 78% of a 30 x 42 um
+# box after the tree. With BUFx8 and BUFx4 only, the count of BUFx24 fell
+# from 1,453 to 347 (the trunk and balance buffers) and the router's
+# leftover violations from 380 to 25 (runs/17-top-signoff.rst).
+set ::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "] \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -sink_clustering_enable -repair_clock_nets]
