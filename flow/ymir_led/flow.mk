@@ -106,6 +106,49 @@ top-final: top-route tile-abstract
 		test -s $$view || { echo "top-final: missing $$view, run make tile-abstract"; exit 1; }; \
 	done
 	$(call top_stage,final,route,$(TOP_FINAL_INPUTS),$(TOP_DONT_USE),YMIR_TILE_VIEWS=$(TOP_FINAL_VIEWS) do-finish do-gds,6_final.gds,Finishing,$(TOP_ROUTE_CORES))
+	@if [ "$$(cat $(TOP_WORK)/stamps/final.sha)" != "$$(cat $(TOP_WORK)/stamps/final_copy.sha 2>/dev/null)" ]; then \
+		cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb && \
+		cp $(TOP_RESULTS)/6_final.spef $(TOP_WORK)/final.spef && \
+		cp $(TOP_WORK)/stamps/final.sha $(TOP_WORK)/stamps/final_copy.sha; \
+	fi
+
+# Repair slew, capacitance, setup and hold on the routed top, route the
+# changed nets again, then let the flow write the final report, netlist,
+# parasitics and GDS again. The stage reads the finished top's copy
+# (final.odb and final.spef), because it overwrites the flow's results.
+TOP_ECO_INPUTS = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/setrc.tcl $(TOP_ROOT)/constraints/ymir_led.sdc
+TOP_ECO_ROUTE_ROUNDS := 20
+TOP_FINAL_ORFS = $(TOP_ORFS) YMIR_TILE_VIEWS=$(TOP_FINAL_VIEWS) NUM_CORES=$(TOP_ROUTE_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
+top_print = $$($(TOP_FINAL_ORFS) print-$(1) | sed -n "s/^$(1): //p")
+
+.PHONY: top-eco
+
+top-eco: top-final
+	@hash=$$( { cat $(TOP_WORK)/stamps/final.sha $(TOP_ECO_INPUTS); echo '$(TOP_ECO_ROUTE_ROUNDS) $(TOP_ROUTE_CORES)'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(TOP_WORK)/eco.odb ] && [ "$$hash" = "$$(cat $(TOP_WORK)/stamps/eco.sha 2>/dev/null)" ]; then \
+		echo "top-eco: inputs unchanged, keeping eco.odb"; \
+	else \
+		echo "top-eco: repairing the routed top"; \
+		rm -f $(TOP_WORK)/stamps/eco.sha; \
+		start=$$(date +%s); \
+		TOP_SLOW_LIBS="$(call top_print,SLOW_LIB_FILES)" TOP_FAST_LIBS="$(call top_print,FAST_LIB_FILES)" \
+			TOP_FILL_CELLS="$(call top_print,FILL_CELLS)" \
+			MIN_ROUTING_LAYER=$(call top_print,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call top_print,MAX_ROUTING_LAYER) \
+			MIN_CLK_ROUTING_LAYER=$(call top_print,MIN_CLK_ROUTING_LAYER) \
+			TOP_DONT_USE='$(TOP_DONT_USE)' YMIR_FLOW_DIR=$(TOP_FLOW) YMIR_SDC=$(TOP_ROOT)/constraints/ymir_led.sdc \
+			YMIR_HALO_UM=$(call top_print,YMIR_HALO_UM) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+			ECO_INPUT=$(TOP_WORK)/final.odb ECO_SPEF=$(TOP_WORK)/final.spef \
+			ECO_PLACED=$(TOP_WORK)/eco_placed.odb ECO_OUTPUT=$(TOP_RESULTS)/6_1_fill.odb \
+			ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUTE_ROUNDS) \
+			openroad -no_init -threads $(TOP_ROUTE_CORES) -exit $(TOP_FLOW)/eco.tcl \
+			> $(TOP_WORK)/eco.log 2>&1 && \
+		$(TOP_FINAL_ORFS) do-6_report do-gds > $(TOP_WORK)/eco_finish.log 2>&1 && \
+		cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/eco.odb && \
+		echo "$$hash" > $(TOP_WORK)/stamps/eco.sha && \
+		grep "FLW-097" $(TOP_WORK)/eco.log && \
+		echo "top-eco: done in $$(( $$(date +%s) - start )) s" || \
+		{ tail -20 $(TOP_WORK)/eco.log; echo "top-eco: FAILED, see build/ymir_led/eco.log"; exit 1; }; \
+	fi
 
 # Own floorplan and scan check on the placed top, and its failing case
 top-check: top-place
@@ -124,7 +167,7 @@ top-image: top-place
 		-rd image=$(TOP_ROOT)/runs/ymir_led-place.png
 
 # Layout picture of the finished top
-top-image-final: top-final
+top-image-final: top-eco
 	IMAGE_DB=$(TOP_RESULTS)/6_final.odb IMAGE_BOXES=$(TOP_WORK)/final.boxes \
 		openroad -no_init -no_splash -exit -threads 1 $(TOP_FLOW)/image.tcl
 	klayout -b -r $(TOP_FLOW)/image.py -rd boxes=$(TOP_WORK)/final.boxes \
