@@ -1,0 +1,96 @@
+Top: smaller tree buffers and the ECO stage
+===========================================
+
+Run 18 rebuilds the top from run 17's placement with two changes: the
+trees below the trunk are built from BUFx8 and BUFx4 only (commit
+8dfc82b), and a scripted ECO stage repairs the routed top (``make
+top-eco``, ``flow/ymir_led/eco.tcl``). Threads: 4 for the tree, 10 for
+routing, finishing and the ECO stage.
+
+Tree and routing
+----------------
+
+The tree and routing databases of this run are those of the clock buffer
+experiment recorded in run 17: it ran the committed flow's scripts with
+the change of commit 8dfc82b, from run 17's placement (the same
+``3_place.odb``, byte for byte) and at the same thread counts, and its
+results were installed as the flow's with the stage stamps that make
+computes for them. A rebuild of those two stages from the committed files
+was not run again in this run.
+
+- Tree: BUFx24 1,453 to 347; the register region's hot spot 78 to 70%
+  covered; skew at the registers 40 to 58 ps; the flow's estimate after
+  the tree setup +0.35 ps, hold +9.68 ps.
+- CUGR: wire overflow 58,950 on 26,704 nets; detailed routing 1 h 44 min
+  on 10 threads, violations after each of the ten rounds::
+
+      44584 14526 12048 1763 706 474 378 235 170 78 25
+
+Why the routed top misses setup
+-------------------------------
+
+Read from the finished top before the ECO stage (``final.odb`` and its
+parasitics, slow corner):
+
+- The worst path, ``dealer/issue_channel[2]`` to
+  ``releaser/table_entries[29].entry[5]``, -2055.0 ps, spends 412.5,
+  672.9 and 516.8 ps in three wires. ``net13467`` (a BUFx5 to 11 sinks)
+  is routed from the spine up the channel at x = 239.7 um and along the
+  die's top edge at y = 313 um, outside the core, and back: its
+  extraction holds two resistors of 4.2 kOhm, each a run of 135 um of M3
+  in the channel. ``registers/net12383`` goes down to the bottom edge the
+  same way (4.1 kOhm at x = 237.2 um).
+- On a path from ``tiles[1]`` through the crossbar, ``crossbar/net16628``
+  has an HPWL of 92 um and 217 um of wire, 161 um of it on M3, with
+  87 fF and 15.5 kOhm: 586 ps of wire delay.
+- The top's extraction holds 809 resistors over 2 kOhm (sign-off's of run
+  17: 846), the tile's none. The tile routes on M1 to M5 only, so the
+  detours are the top's: nets of the spine that leave it through the
+  channels and round the tiles.
+- The same misses show at global routing already. The flow's global
+  route step, run again on this run's tree database with a report hook
+  (``estimate_parasitics -global_routing``, CUGR as in the flow), reads
+  setup -1638.85 ps (TNS -594.6 ns), hold -136.31 ps and 2,452 slew
+  misses. The flow's routing step has no timing report (metrics are off),
+  so this was not seen before detailed routing.
+
+ECO stage
+---------
+
+``flow/ymir_led/eco.tcl`` reads the finished top with the flow's
+parasitics at both corners and the routed tile's views, then:
+
+1. ``repair_design``, ``repair_timing -setup -setup_margin 12`` and
+   ``repair_timing -hold -hold_margin 8``, with the flow's cells kept off;
+2. moves each new cell that lies over a tile or its halo to the nearest
+   free edge (332 cells), since legalization cannot reach them (the
+   DPL-0036 stop of run 16);
+3. legalizes with the other cells locked, and drops the wires of each net
+   whose pins changed or moved (8,598 nets; 2,129 cells resized);
+4. routes globally again by CUGR and runs detailed routing, and where the
+   router stops on a pin without an access point (DRT-1231), drops the
+   wires of that cell's nets and runs it again.
+
+The repair, in the stage's own estimate (slow and fast corners in one
+session, flow parasitics)::
+
+    before repair          setup -2055.0 ps  TNS -750.1 ns  hold -110.7 ps  5,130 slew  42 capacitance
+    after repair_design    setup -1565.6 ps  TNS -344.2 ns  hold -110.7 ps    713 slew   3 capacitance
+    after setup repair     setup  -962.8 ps  TNS  -87.9 ns  hold -110.7 ps    633 slew   3 capacitance
+    after hold repair      setup  -962.8 ps  TNS  -88.0 ns  hold   +8.0 ps    633 slew   3 capacitance
+
+repair_design inserted 490 buffers in 748 nets; setup repair resized 4,367
+cells (2,259 of them to another threshold voltage), swapped pins on 597
+and cloned 70; hold repair inserted 2,115 buffers. The worst remaining
+setup endpoint is ``tiles[5].decode_tile/return_residual[10]``.
+
+Two first versions of the stage did not end:
+
+- Incremental global routing of the 8,598 nets (``global_route
+  -end_incremental``) ran for over 45 minutes, first with its default
+  rounds and then with five, in FastRoute's maze routing, and was stopped.
+  Without ``-allow_congestion`` it would have stopped on GRT-0116, since
+  the other nets' guides leave the grid over capacity.
+- Detailed routing stopped twice on a scan-enable pin without an access
+  point (``ranking/rank_position[24]``, ``registers/gain_registers[40].
+  value[11]``), which the retry in the stage now handles.

@@ -16,8 +16,12 @@ recorded figures, when it was rebuilt from a clean build folder in run 17
 (setup +3.8 ps, hold +5.2 ps). The top (`ymir_led`) has had its first
 full `signoff run` in run 17: SIGNOFF FAIL, with 23 checks passed and
 routing, DRC, LVS, slack, clocks and electrical failed
-(`runs/17-top-signoff.rst`). The RTL is frozen (see below). The open
-items stand below and, row by row, in `signoff/pending`.
+(`runs/17-top-signoff.rst`). Run 18 builds the trees below the trunk from
+smaller buffers, which leaves 25 router violations instead of 380, and
+adds a scripted ECO stage on the routed top (`make top-eco`); its routed
+result has not been through `signoff run` yet (`runs/18-top-eco.rst`).
+The RTL is frozen (see below). The open items stand below and, row by
+row, in `signoff/pending`.
 
 ## Targets and results
 
@@ -56,11 +60,19 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
   39 shorts, the 45 DRC markers, the clock-pin slew and the hold misses
   all lie in the middle of the register region, where tree and hold
   buffers bring the cells to 78% of a 30 x 42 um box: each of the 160
-  clock gates there has a tree of three BUFx24. The setup and slew misses
-  (worst 2.7 ns of slew) sit on nets that routed longer than placement
-  estimated, with no repair after routing. Next: smaller clock buffers
-  below the gates, a looser register region, and an ECO stage on the
-  routed top (`runs/17-top-signoff.rst`).
+  clock gates there had a tree of three BUFx24 (`runs/17-top-signoff.rst`).
+  With BUFx8 and BUFx4 below the trunk (run 18) the router leaves 25.
+- Top: setup after routing. Nets of the spine detour round the tiles,
+  up the channels on M3 and along the die's edge outside the core: one
+  net of 92 um HPWL has 217 um of wire and 586 ps of wire delay. The
+  detours already show at global routing (setup -1638.85 ps with CUGR's
+  guides), before any detailed routing. The ECO stage repairs slew, setup
+  and hold on the routed wires; in its own estimate setup goes from
+  -2055.0 to -962.8 ps and hold from -110.7 to +8.0 ps, but its detailed
+  routing had not ended when this was written, and its result is not
+  signed off (`runs/18-top-eco.rst`). Next: global routing that keeps the
+  spine's nets short (FastRoute's guides, or a wider spine), judged at
+  global routing by the same report before detailed routing.
 - Top: flat timing across both levels misses as the top's own timing
   does: setup -1887.8 ps at SS on a path from one tile through the top to
   another, hold -47.3 ps at FF at the top's registers; hold inside and
@@ -68,6 +80,9 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
 - Tile: utilization. The routed tile is at 66.7% against the target of
   60%, because of 3,658 hold buffers, most on the shift paths between
   neighbouring flip-flops (`runs/15-tile-budget.rst`).
+- Tile: its ECO stage (`flow/ymir_tile/eco.tcl`) does not set the cells
+  that the flow keeps off, so its repair could use them: the signed-off
+  tile holds one HB4xp67. The top's ECO stage sets them.
 - The tile and the top's own logic are over their planned cell counts
   (45% and about three times), though under their ceilings.
 
@@ -98,7 +113,8 @@ on the placed tile and on the top's netlist.
 
 `make signoff` builds both levels from a clean checkout (the top up to
 routing against the tile's early views from its clock tree database, and
-finished against the routed tile's views), runs `signoff run`
+finished against the routed tile's views, then repaired on the routed
+database by the top's ECO stage, `make top-eco`), runs `signoff run`
 on the tile and then on the top, and then the project's own checks: the
 four-state reset simulation (`make xcheck`), the SLVT, utilization, outline
 and channel check (`make targets`, with its failing cases in `make
