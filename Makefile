@@ -89,7 +89,7 @@ xcheck:
 # Shift a pattern through every chain of both levels
 .PHONY: scan-shift scan-shift-test flat
 
-scan-shift: tile-eco top-eco
+scan-shift: tile-eco top-final
 	scripts/scan_shift.sh tile $(BUILD)/ymir_tile/eco.odb
 	scripts/scan_shift.sh top $(TOP_RESULTS)/6_final.odb $(BUILD)/ymir_tile/eco.odb
 
@@ -103,7 +103,7 @@ flat:
 
 # Every level from RTL to GDS, then sign-off and the own checks. The tile's
 # run must come first, because the top's run judges it.
-signoff: tile-abstract top-eco
+signoff: tile-abstract top-final
 	-$(SIGNOFF) run signoff/ymir_tile.toml -j 8
 	-$(SIGNOFF) run signoff/ymir_led.toml -j 8
 	$(MAKE) --no-print-directory xcheck targets targets-test scan-shift scan-shift-test flat
@@ -116,7 +116,7 @@ TARGETS_RUN = openroad -no_init -no_splash -exit -threads 1
 
 .PHONY: targets targets-test
 
-targets: tile-eco top-eco
+targets: tile-eco top-final
 	@status=0; \
 	TARGETS_LEVEL=tile TARGETS_DB=$(TARGETS_TILE_DB) $(TARGETS_RUN) scripts/check_targets.tcl || status=1; \
 	TARGETS_LEVEL=top TARGETS_DB=$(TARGETS_TOP_DB) TARGETS_TILE_DB=$(TARGETS_TILE_DB) \

@@ -84,13 +84,32 @@ cells (2,259 of them to another threshold voltage), swapped pins on 597
 and cloned 70; hold repair inserted 2,115 buffers. The worst remaining
 setup endpoint is ``tiles[5].decode_tile/return_residual[10]``.
 
-Two first versions of the stage did not end:
+Routing the changed nets
+------------------------
+
+None of three ways of routing the changed nets has ended clean:
 
 - Incremental global routing of the 8,598 nets (``global_route
   -end_incremental``) ran for over 45 minutes, first with its default
   rounds and then with five, in FastRoute's maze routing, and was stopped.
   Without ``-allow_congestion`` it would have stopped on GRT-0116, since
   the other nets' guides leave the grid over capacity.
-- Detailed routing stopped twice on a scan-enable pin without an access
-  point (``ranking/rank_position[24]``, ``registers/gain_registers[40].
-  value[11]``), which the retry in the stage now handles.
+- The committed stage routes every net globally again by CUGR (62,421 of
+  wire overflow) and then runs detailed routing. The router stopped twice
+  on a scan-enable pin without an access point
+  (``ranking/rank_position[24]``, ``registers/gain_registers[40].
+  value[11]``); the retry dropped those cells' nets and went on. Its
+  rounds then left 158,555, 77,992 and 74,025 violations (29, 27 and
+  11 minutes), against 44,584, 14,526 and 12,048 in the flow's own
+  routing of the whole top, and it was stopped as not converging. The
+  fresh guides of every net no longer match the wires that the nets
+  keep.
+- An experiment keeps the other nets' guides: incremental global routing
+  by CUGR (``global_route -end_incremental -use_cugr``), and wires
+  dropped only where a pin's shape moved, so that a change of threshold
+  voltage alone no longer counts. Its result is given below when it has
+  one.
+
+So ``make signoff``, ``scan-shift`` and ``targets`` still read the
+finished top of ``top-final``; ``make top-eco`` stands as a target of its
+own until its routing converges.

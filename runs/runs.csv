@@ -31,4 +31,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 17-top-signoff,tile,signoff,3.8,0.0,5.2,0,0,40385,5644,tile rebuilt from a clean build folder; SIGNOFF PASS, record check equal to run 15
 17-top-clock-buffers,top,drt,,,,,25,,,experiment from run 17's placement: tree buffers BUFx8 and BUFx4 in place of BUFx24; 25 router violations after ten rounds against 380; not finished or signed off
 18-top-eco,top,grt,-1638.9,-594560,-136.3,58950,,,,report hook on the flow's global route step with CUGR, from run 18's tree database: the spine's detours already show before detailed routing
-18-top-eco,top,eco-repair,-962.8,-88000,8.0,,,,,ECO stage's own estimate after repair_design and setup and hold repair on the routed top (from -2055.0 ps and -110.7 ps); 2115 hold buffers; routed result not signed off
+18-top-eco,top,eco-repair,-962.8,-88000,8.0,,,,,ECO stage's own estimate after repair_design and setup and hold repair on the routed top (from -2055.0 ps and -110.7 ps); 2115 hold buffers; detailed routing of the changed nets stopped at 74025 violations after three rounds, not converging

@@ -116,6 +116,9 @@ top-final: top-route tile-abstract
 # changed nets again, then let the flow write the final report, netlist,
 # parasitics and GDS again. The stage reads the finished top's copy
 # (final.odb and final.spef), because it overwrites the flow's results.
+# Its detailed routing does not converge yet (74,025 violations after
+# three rounds in run 18), so make signoff, scan-shift and targets still
+# read the finished top of top-final.
 TOP_ECO_INPUTS = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/setrc.tcl $(TOP_ROOT)/constraints/ymir_led.sdc
 TOP_ECO_ROUTE_ROUNDS := 20
 TOP_FINAL_ORFS = $(TOP_ORFS) YMIR_TILE_VIEWS=$(TOP_FINAL_VIEWS) NUM_CORES=$(TOP_ROUTE_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
@@ -167,7 +170,7 @@ top-image: top-place
 		-rd image=$(TOP_ROOT)/runs/ymir_led-place.png
 
 # Layout picture of the finished top
-top-image-final: top-eco
+top-image-final: top-final
 	IMAGE_DB=$(TOP_RESULTS)/6_final.odb IMAGE_BOXES=$(TOP_WORK)/final.boxes \
 		openroad -no_init -no_splash -exit -threads 1 $(TOP_FLOW)/image.tcl
 	klayout -b -r $(TOP_FLOW)/image.py -rd boxes=$(TOP_WORK)/final.boxes \

@@ -69,8 +69,9 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
   guides), before any detailed routing. The ECO stage repairs slew, setup
   and hold on the routed wires; in its own estimate setup goes from
   -2055.0 to -962.8 ps and hold from -110.7 to +8.0 ps, but its detailed
-  routing had not ended when this was written, and its result is not
-  signed off (`runs/18-top-eco.rst`). Next: global routing that keeps the
+  routing of the changed nets does not converge yet (74,025 violations
+  after three rounds), so it is not in `make signoff` and its result is
+  not signed off (`runs/18-top-eco.rst`). Next: global routing that keeps the
   spine's nets short (FastRoute's guides, or a wider spine), judged at
   global routing by the same report before detailed routing.
 - Top: flat timing across both levels misses as the top's own timing
@@ -113,8 +114,7 @@ on the placed tile and on the top's netlist.
 
 `make signoff` builds both levels from a clean checkout (the top up to
 routing against the tile's early views from its clock tree database, and
-finished against the routed tile's views, then repaired on the routed
-database by the top's ECO stage, `make top-eco`), runs `signoff run`
+finished against the routed tile's views), runs `signoff run`
 on the tile and then on the top, and then the project's own checks: the
 four-state reset simulation (`make xcheck`), the SLVT, utilization, outline
 and channel check (`make targets`, with its failing cases in `make
