@@ -104,12 +104,50 @@ None of three ways of routing the changed nets has ended clean:
   routing of the whole top, and it was stopped as not converging. The
   fresh guides of every net no longer match the wires that the nets
   keep.
-- An experiment keeps the other nets' guides: incremental global routing
-  by CUGR (``global_route -end_incremental -use_cugr``), and wires
-  dropped only where a pin's shape moved, so that a change of threshold
-  voltage alone no longer counts. Its result is given below when it has
-  one.
+- An experiment kept the other nets' guides: ``global_route
+  -end_incremental -use_cugr -allow_congestion``, with wires dropped only
+  where a pin's shape moved, so that a change of threshold voltage alone
+  no longer counts (6,868 nets to route again instead of 8,598). The
+  incremental step still routes by FastRoute (a backtrace of the running
+  session showed ``FastRouteCore::mazeRouteMSMD`` under
+  ``GlobalRouter::updateDirtyRoutes``), so it was stopped after 10
+  minutes, like the first way.
 
 So ``make signoff``, ``scan-shift`` and ``targets`` still read the
 finished top of ``top-final``; ``make top-eco`` stands as a target of its
 own until its routing converges.
+
+FastRoute's guides
+------------------
+
+The flow's global route step was run again on this run's tree database
+with FastRoute in place of CUGR (``-allow_congestion``, 2 threads, beside
+the other runs). After its 50 rounds it left 165 gcell edges over
+capacity, at most 3 tracks on any edge, and 1,229,398 um of wire, against
+CUGR's 58,950 of wire overflow and 1,295,650 um::
+
+    Layer   Resource   Demand   Usage   Overflow
+    M2      1541862    435495   28.24%   1
+    M3      1826100    462070   25.30%   0
+    M4      1446372    400444   27.69%  65
+    M5      1310229    221092   16.87%  36
+    M6      1885760    257512   13.66%  44
+    M7      3224929    106546    3.30%  19
+
+It took 3 h 23 min, and then the step stopped on GRT-0116 in its
+incremental route after power recovery, which the flow calls without
+``-allow_congestion``, so no database and no timing report came of it.
+The table shows that the top's wiring fits its layers at about 17% use:
+the spine's detours come from CUGR's guides, not from a want of tracks.
+
+Next steps
+----------
+
+- Global routing by FastRoute with guides that detailed routing can keep,
+  judged at global routing by the same timing report before detailed
+  routing: its last few edges over capacity cleared (a layer adjustment
+  of 0.20, which the router itself proposes, or more rounds), and in far
+  less time than 3 h 23 min.
+- The ECO stage's routing of the changed nets: a route that keeps the
+  other nets' guides and ends, with wires dropped only where pin shapes
+  move.

@@ -32,3 +32,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 17-top-clock-buffers,top,drt,,,,,25,,,experiment from run 17's placement: tree buffers BUFx8 and BUFx4 in place of BUFx24; 25 router violations after ten rounds against 380; not finished or signed off
 18-top-eco,top,grt,-1638.9,-594560,-136.3,58950,,,,report hook on the flow's global route step with CUGR, from run 18's tree database: the spine's detours already show before detailed routing
 18-top-eco,top,eco-repair,-962.8,-88000,8.0,,,,,ECO stage's own estimate after repair_design and setup and hold repair on the routed top (from -2055.0 ps and -110.7 ps); 2115 hold buffers; detailed routing of the changed nets stopped at 74025 violations after three rounds, not converging
+18-top-fastroute,top,grt,,,,165,,,,FastRoute in place of CUGR on run 18's tree database: 165 gcell edges over capacity, 1229398 um, 16.8% of the layers' tracks used; 3 h 23 min, then GRT-0116 in the flow's incremental route after power recovery, so no timing report

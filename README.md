@@ -71,9 +71,11 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
   -2055.0 to -962.8 ps and hold from -110.7 to +8.0 ps, but its detailed
   routing of the changed nets does not converge yet (74,025 violations
   after three rounds), so it is not in `make signoff` and its result is
-  not signed off (`runs/18-top-eco.rst`). Next: global routing that keeps the
-  spine's nets short (FastRoute's guides, or a wider spine), judged at
-  global routing by the same report before detailed routing.
+  not signed off (`runs/18-top-eco.rst`). FastRoute, on the same database, left only 165 gcell edges over
+  capacity at 16.8% use of the tracks, so the detours come from CUGR's
+  guides. Next: FastRoute's guides, cleared of their last overflow and
+  judged at global routing by the same timing report before detailed
+  routing.
 - Top: flat timing across both levels misses as the top's own timing
   does: setup -1887.8 ps at SS on a path from one tile through the top to
   another, hold -47.3 ps at FF at the top's registers; hold inside and
