@@ -26,6 +26,12 @@ was not run again in this run.
 
       44584 14526 12048 1763 706 474 378 235 170 78 25
 
+The finished top of this run, before the ECO stage, is pictured in
+``runs/ymir_led-final-18.png`` (the same script as ``make
+top-image-final``; cells by unit, tiles hatched). The grey core of tree
+and hold buffers inside the register region is smaller than in run 17's
+picture.
+
 Why the routed top misses setup
 -------------------------------
 
