@@ -346,7 +346,8 @@ the clock tree can use the whole spine.
      - instances
      - place
    * - west
-     - ``parameters``, ``bitstream``, ``ranking``, ``dealer``
+     - ``parameters``, ``bitstream``, ``ranking``, ``dealer``,
+       ``resets/core_sync``
      - west end of the spine
    * - registers
      - ``registers``
@@ -364,7 +365,22 @@ the clock tree can use the whole spine.
 The registers stand next to the deal rather than at the middle, because the
 deal looks up each issued vector's gain in them. At the middle, that lookup
 missed setup by 96 ps. The return crossbar (``crossbar``) is left to the
-placer, which puts it next to the release logic.
+placer, which puts it next to the release logic. The core reset
+synchronizer joins the west region, because its output gates ``par_ready``
+and ``bs_ready`` within the cycle. In run 19 it stood elsewhere and
+``par_ready`` missed its output budget by 145.8 ps from it.
+
+The gain vector is fixed as an array before global placement
+(``register_array.tcl``, sourced by ``regions.tcl``). Each word's ICGx3
+gate and twelve flip-flops stand in one row, and the words fill every third
+row of the spine in columns between two taps, four columns of 52 words from
+the west edge of the register region. Left to the placer, a word's flops
+followed their bits' read trees across the whole region, 74 um of
+half-perimeter on average in run 19, so that each gate drove a long clock
+net and the shift links between a word's flops crossed the region
+(clock-pin slew 327.1 ps, and 2.17 ns at scan inputs). After global
+placement ``place_global.tcl`` frees the array again, so that repair may
+size its flops and legalization make room for them.
 
 Pins
 ~~~~

@@ -574,11 +574,20 @@ The top's logic is placed in the spine by function: ``par_in``,
 ``bs_route``, ``rank`` and ``deal`` at the west end, ``ret_xbar`` muxes
 beside the tile pair that each feeds, ``release`` at the middle, and
 ``lat_out`` at the east end. ``regs`` stands next to ``deal``, because the
-gain lookup at issue missed setup by 96 ps from the middle. The APB pins and ``apb_bridge``
+gain lookup at issue missed setup by 96 ps from the middle. The core reset
+synchronizer stands at the west end with the input ports, whose ready flags
+it gates. The APB pins and ``apb_bridge``
 are at the middle of the south edge and reach the spine over the south row
 on M7. Columns are separated by plain channels of at most 12 um for
 repeaters and vertical routes. The long spine buses ride over the tile
 rows on M6 and drop to repeaters in the spine and the channels.
+
+The gain vector is placed as an array before the rest of the spine. Each
+word is one row of twelve flip-flops beside its clock gate, which drives
+them without a tree, and the words fill every third row of the spine in
+columns between the taps, from the west edge of the register region. The
+read and lookup trees are placed round the array, and the other two rows of
+three are left to them and to repair.
 
 The tile uses M1 to M5 and its pins are on M3 and M5. The top routes on M1
 to M7, over the tiles on M6 and M7. M8 and M9 carry power only.

@@ -56,10 +56,16 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(YMIR_FLOW)/regions.tcl
 export YMIR_BUS_REGION_FILL = 0.35
-export POST_GLOBAL_PLACE_TCL = $(YMIR_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(YMIR_FLOW)/place_global.tcl
 export POST_RESIZE_TCL = $(YMIR_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(YMIR_FLOW)/place_finish.tcl
 export TNS_END_PERCENT = 100
+# Repair slew and capacitance with a margin, because the routed spine nets
+# carry more than placement estimates (run 19: 48.9 fF routed against
+# 21.8 fF estimated on a tile's flag output, 76.8 against 55.0 fF on the
+# release broadcast)
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 
 # Clock tree
 # The own trunk is built ahead of the stock step, and the stock step then

@@ -7,18 +7,18 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/ymir_led/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/ymir_led/base
 FLOW_HOME ?= /opt/orfs/flow
 
-# Threads are pinned so that runs repeat exactly: four up to the clock tree,
-# beside an eight-thread tile run, and ten for routing and finishing, when
-# the tile is done
-TOP_CORES := 4
+# Threads are pinned so that runs repeat exactly: eight up to the clock tree
+# and ten for routing and finishing
+TOP_CORES := 8
 TOP_ROUTE_CORES := 10
 
-# The top is synthesized, placed, given its tree and routed against the
-# tile's early views (tile-abstract-early), so that it can start while the
-# tile is routed, or against another folder of views given on the command
-# line. Finishing, and so the final report and sign-off, always take the
-# routed tile's views.
-TOP_TILE_VIEWS ?= build/ymir_tile/early
+# The top is built against the routed tile's views. The tile's early views
+# (tile-abstract-early, from its tree database) let the top start while the
+# tile is routed, with TOP_TILE_VIEWS=build/ymir_tile/early on the command
+# line, but a top routed with them fails sign-off's macro check, since the
+# tile's repair changes the threshold-voltage layers of its abstract after
+# the tree. Finishing always takes the routed tile's views.
+TOP_TILE_VIEWS ?= build/ymir_tile
 TOP_TILE_FILES = $(addprefix $(abspath $(TOP_TILE_VIEWS))/,ymir_tile.lef ymir_tile_slow.lib ymir_tile_fast.lib)
 TOP_FINAL_VIEWS := $(TOP_ROOT)/build/ymir_tile
 
@@ -40,7 +40,8 @@ TOP_SYNTH_INPUTS = $(TOP_ROOT)/rtl/ymir_pkg.vh \
 TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/columns.tcl \
 	$(TOP_FLOW)/tiles.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/scan_swap.tcl \
 	$(TOP_FLOW)/setrc.tcl
-TOP_PLACE_INPUTS = $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/scan_stitch.tcl \
+TOP_PLACE_INPUTS = $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/register_array.tcl $(TOP_FLOW)/place_global.tcl \
+	$(TOP_FLOW)/scan_stitch.tcl \
 	$(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/place_finish.tcl
 TOP_CTS_INPUTS = $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_report.tcl \
 	$(TOP_FLOW)/clock_balance.tcl \

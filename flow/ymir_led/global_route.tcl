@@ -17,11 +17,6 @@ proc gate_report {label} {
     puts "gate $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 }
 
-# Route every net
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-gate_report "global route"
-
 # Keep repair off the tiles and their halos. The resizer puts a buffer on
 # its net's Steiner tree wherever that runs, over a tile too, so
 # legalization must be free to carry it to the tile's edge.
@@ -38,6 +33,21 @@ foreach inst [$block getInsts] {
         set reach_y [expr {max($reach_y, int(ceil(([$box getDY] / 2.0 + $halo) / $dbu)) + 2)}]
     }
 }
+
+# Repair slew and capacitance on the placement's estimate first. The chain
+# order after the tree makes new shift links, and in run 19 some of them
+# crossed the register region unbuffered (2.17 ns at scan inputs). The
+# resizer stops with ORD-2033 when it runs in the tree's own session after
+# the chains are ordered, so it runs here, on the saved database.
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement -max_displacement [list $reach_x $reach_y]
+check_placement -verbose
+
+# Route every net
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+gate_report "global route"
 
 # Repair slew, capacitance, setup and hold on the global routes, then
 # legalize and route the changed nets. The incremental route starts only

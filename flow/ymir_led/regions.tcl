@@ -83,8 +83,9 @@ proc region_length {block modules fill height} {
     return [expr {round($area / $fill / $height)}]
 }
 
-# Input, rank and deal at the west end
-set west_modules {parameters bitstream ranking dealer}
+# Input, rank and deal at the west end, with the core reset synchronizer,
+# whose output reaches the input ports' ready flags within the cycle
+set west_modules {parameters bitstream ranking dealer resets/core_sync}
 set west_length [region_length $block $west_modules $bus_fill $spine_height]
 make_region $block west $west_modules [list \
     [list [$core xMin] $spine_bottom [expr {[$core xMin] + $west_length}] $spine_top]]
@@ -92,6 +93,8 @@ make_region $block west $west_modules [list \
 # Registers next to the deal, which looks up each vector's gain in them
 set registers_length [region_length $block {registers} $bus_fill $spine_height]
 set registers_left [expr {[$core xMin] + $west_length}]
+source $::env(YMIR_FLOW_DIR)/register_array.tcl
+set registers_length [expr {max($registers_length, $array_right - $registers_left)}]
 make_region $block registers {registers} [list \
     [list $registers_left $spine_bottom [expr {$registers_left + $registers_length}] $spine_top]]
 
