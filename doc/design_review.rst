@@ -166,3 +166,27 @@ corrected plan.
        per kcycle.
      - ``test=workload``, ``test=peak``, ``test=backpressure``, and the
        top's placed timing
+   * - R17
+     - ``lat_data`` and ``lat_channel`` came from an 8:1 selection of the
+       output FIFO's entries after the last flop, so the east outputs
+       missed their 500 ps budget by 104.4 ps at SS (run 17).
+     - serious
+     - ``lat_out`` keeps its head entry in a register of its own. The next
+       head is formed from flops for a pop and for no pop, and
+       ``lat_ready`` only selects between them.
+     - ``test=backpressure``, ``test=latency``, and sign-off's port
+       budgets on the routed top (met in run 19)
+   * - R18
+     - Each of the 160 gain words is clocked by its own gate. Behind
+       ICGx1 gates the tree builder put three buffers per gate, which
+       crowded the register region to 78% and still missed the 60 ps
+       clock-pin slew limit (141.8 ps, run 17). ICGx3 gates without a tree
+       missed it by more (327.1 ps, run 19), because the placer spread
+       each word's flops over the whole region.
+     - serious
+     - The gates are ICGx3 and drive their words without a tree, and each
+       word is placed as one row of flops beside its gate before the rest
+       of the top is placed. The gates' test enable is held by
+       ``scan_en`` as before.
+     - ``test=test_enable``, ``test=workload``, and sign-off's clocks
+       check on the routed top

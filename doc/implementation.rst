@@ -322,9 +322,10 @@ on M2, M4 and M6 before the router's derating, and global routing stopped
 there (``runs/11-top-route.rst``). The tile rows offer about 4,000 more
 tracks on M6, but every tile pin is on the spine edge.
 
-The spine is therefore 45 um, which adds about 900 tracks, and the west and
-register regions are filled to 35% (``YMIR_BUS_REGION_FILL``) rather than
-60%, so that the buses leave through a longer stretch of spine. The
+The spine is therefore 45 um, which adds about 900 tracks, and the west,
+release and crossbar regions are filled to 35% (``YMIR_BUS_REGION_FILL``)
+rather than 60%, so that the buses leave through a longer stretch of
+spine. The
 channels between columns are 11.48 um wide, which keeps the 2:1 outline
 with end strips of 4.97 um, under the 12 um limit for plain channels.
 They hold repeaters and the APB bridge after a keep-out of 1 um
@@ -334,8 +335,8 @@ Placement by function
 ~~~~~~~~~~~~~~~~~~~~~
 
 Global placement puts each function into a region of the spine. Each
-region is as long as its cells need at a fill of 60%, or 35% for the west
-and register regions. The regions are
+region is as long as its cells need at a fill of 60%, 35% for the west,
+release and crossbar regions, and 15% for the registers. The regions are
 dropped after global placement, so that repair buffers, legalization and
 the clock tree can use the whole spine.
 
@@ -351,10 +352,13 @@ the clock tree can use the whole spine.
      - west end of the spine
    * - registers
      - ``registers``
-     - east of the west region
+     - from the west region to the release region
    * - release
      - ``releaser``
      - middle of the spine
+   * - crossbar
+     - ``crossbar``
+     - east of the release region
    * - east
      - ``latents``
      - east end of the spine
@@ -362,10 +366,15 @@ the clock tree can use the whole spine.
      - ``bridge``
      - middle channel, south of the spine
 
-The registers stand next to the deal rather than at the middle, because the
-deal looks up each issued vector's gain in them. At the middle, that lookup
-missed setup by 96 ps. The return crossbar (``crossbar``) is left to the
-placer, which puts it next to the release logic. The core reset
+The registers stand between the deal and the release, because the deal
+looks up each issued vector's gain in them and the release stores it
+within one cycle. Their region reaches the release region at a fill of
+0.15 (``YMIR_REGISTER_REGION_FILL``), but the placer packs their cells at
+its own density next to the deal all the same. Global routing leaves its
+overflow at the register region wherever the region stands, because the
+registers' own wiring needs more tracks than the spine offers there
+(``runs/20-closure.rst``). The crossbar has a region east of the release
+logic, where the placer had put it. The core reset
 synchronizer joins the west region, because its output gates ``par_ready``
 and ``bs_ready`` within the cycle. In run 19 it stood elsewhere and
 ``par_ready`` missed its output budget by 145.8 ps from it.
@@ -599,17 +608,25 @@ rules up a few dozen nets at a time where they stand in congestion, and
 starts another 30 rounds of rip-up after each, so the first routes never
 ended (``runs/14-top-spine.rst``). ``route_setup.tcl``
 (``PRE_GLOBAL_ROUTE_TCL``) takes the rule off every clock net before global
-routing. With the rules off, FastRoute ended after its 30 rounds (63
-minutes) with 192 gcell edges over capacity, 123 of them on M6. The
-global router is now CUGR (``-use_cugr``), which ends in under a minute,
-and it may leave overflow (``-allow_congestion``) for detailed routing to
-take up. The flow's repair between global and detailed routing is left
-out (``SKIP_INCREMENTAL_REPAIR``): on the FastRoute result it took 28
-minutes for 529 buffers and then stopped, because it had put a buffer over
-a tile, out of legalization's reach (DPL-0036). The timing that the flow
-estimates from CUGR's routes is not usable (a worst slack of -1.4 ns from
-wires of 80 fF whose guides run about 110 um), so the top's timing is
-judged on the routed database (``runs/16-top-route.rst``).
+routing.
+
+Global routing and its repair are a step of the project's own
+(``global_route.tcl``, ``make top-grt``). It first repairs slew and
+capacitance on the placement's estimate, since the chains ordered after
+the tree bring new shift links and the resizer cannot run in the tree's
+own session after them (ORD-2033). It then routes with FastRoute in 15
+rounds, may leave overflow for detailed routing (``-allow_congestion``),
+and prints a gate report from the global routes at both corners and in
+shift mode. On run 19's trial tree CUGR's guides sent the spine nets round
+the tiles (setup -1417.6 ps, 55,633 of wire overflow), while FastRoute's
+fitted in 12% less wire (-551.6 ps, 1,035 gcell edges over capacity).
+Repair rounds on the global routes (``YMIR_GRT_REPAIR_ROUNDS``) are set to
+none: a round took over an hour on run 19 (``repair_design`` 2,023 s,
+``repair_timing`` 3,743 s) and legalization and the incremental route
+gave back what it gained (``runs/19-closure.rst``). Placement blockages
+over the tiles and their halos keep repair off them. Detailed routing
+should start only when the gate shows setup within 5% of the period and
+no slew misses, which no run has yet reached.
 
 Detailed routing stops after ten rounds (``DETAILED_ROUTE_END_ITERATION``).
 In run 16 it reached 377 violations after the tenth round and 246 after
@@ -617,13 +634,11 @@ the seventeenth, three hours in on 7 threads; the rounds after the tenth
 gained a few dozen each. What is left is judged by sign-off's routing and
 DRC checks on the routed top.
 
-The top is synthesized, placed, given its tree and routed against early
-views of the tile (``make tile-abstract-early``: the clock tree's database
-with wires estimated from placement, one corner a session), so that it
-runs while the tile is routed. Finishing, and with it the final report and
-sign-off, read the routed tile's views (``TOP_FINAL_VIEWS`` in
-``flow/ymir_led/flow.mk``). The early views' clock-to-output delays are
-longer than the routed tile's: over the 58 output arcs, at the smallest
-slew and load, 406 against 389 ps on average at SS and 239
-against 230 ps at FF, so the top's tree, balanced to the early views, is
-judged for hold at the tile's outputs by sign-off on the routed views.
+The top is synthesized, placed, given its tree and routed against the
+routed tile's views (``TOP_TILE_VIEWS`` in ``flow/ymir_led/flow.mk``). The
+tile's early views from its tree database (``make tile-abstract-early``)
+let the top start while the tile is routed, but a top routed on them
+failed sign-off's macro check in run 19, because the tile's repair changes
+the threshold-voltage layers of its abstract after the tree, and their
+clock-to-output delays are longer than the routed tile's (406 against
+389 ps on average at SS over the 58 output arcs).

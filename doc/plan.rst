@@ -573,8 +573,9 @@ so that one layout serves every placement.
 The top's logic is placed in the spine by function: ``par_in``,
 ``bs_route``, ``rank`` and ``deal`` at the west end, ``ret_xbar`` muxes
 beside the tile pair that each feeds, ``release`` at the middle, and
-``lat_out`` at the east end. ``regs`` stands next to ``deal``, because the
-gain lookup at issue missed setup by 96 ps from the middle. The core reset
+``lat_out`` at the east end. ``regs`` stands between ``deal`` and
+``release``, because the gain of each issued vector is looked up in it and
+stored in the release table within one cycle. The core reset
 synchronizer stands at the west end with the input ports, whose ready flags
 it gates. The APB pins and ``apb_bridge``
 are at the middle of the south edge and reach the spine over the south row

@@ -41,3 +41,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 19-closure,top,drt,,,,,816,44482,6905,detailed routing from FastRoute's guides, ten rounds: 68504 to 1382, 816 at the end; scan_out[32] to [34] broken by the chain order (structure and scan shift fail)
 19-closure,top,signoff,-361.7,-150200,-34.5,,,44482,6905,SIGNOFF FAIL (15 passed) without drc and mutants; TT setup -61.5 ps; 777 router violations; 69 shorts; clock-pin slew 327.1 ps; chain ends 32 to 34 driven twice (structure; equiv; rtl; gatesim; power and ir fail)
 19-grt-repair,top,grt-repair,-324.4,-94934,-26.3,,,,,side run: one repair round at global routing; after repair_timing -158.0 ps and +10.0 ps, then legalization and the incremental route took it back; 295 slew misses; repair_timing 3743 s
+20-tile-cts-check,tile,cts,,,,,,,,side run of the tile's tree step with the chain-end fix: database byte-equal to run 19's (SHA-1 ce456ee6); stamps brought up without routing again
+20-closure-a,top,grt,-576.3,-255706,-68.1,1866,,,,gain array next to the deal (fill 0.35); 657 slew misses; after the tree -38.75 ps and 3285 hold buffers; detailed routing not started
+20-closure-b,top,grt,-1117.9,-195174,-85.0,2856,,,,gain array east of the crossbar (fill 0.35); 1007 slew misses; after the tree -2.04 ps and 3135 hold buffers; overflow moved with the region
+20-closure-c,top,grt,-832.4,-269954,-82.4,1120,,,,array in every other gap east of the crossbar (fill 0.15); 777 slew misses; worst path the gain lookup (select net 89.9 fF)
+20-closure-d,top,grt,-525.4,-222015,-54.1,2054,,,,array next to the deal with the region to the release (fill 0.15; placer packs it anyway); 606 slew misses; after the tree -36.02 ps and 3136 hold buffers; the flow's state

@@ -56,6 +56,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(YMIR_FLOW)/regions.tcl
 export YMIR_BUS_REGION_FILL = 0.35
+export YMIR_REGISTER_REGION_FILL = 0.15
 export POST_GLOBAL_PLACE_TCL = $(YMIR_FLOW)/place_global.tcl
 export POST_RESIZE_TCL = $(YMIR_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(YMIR_FLOW)/place_finish.tcl

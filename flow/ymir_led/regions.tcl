@@ -68,9 +68,9 @@ proc make_region {block name modules boxes} {
 
 # Each region is one box of the spine, long enough to hold its modules at the
 # fill below. The placer takes a region as its bounding box and would put
-# cells over the tiles inside it, so the end strips are left out. The west
-# and register regions are filled to about a third only, because every
-# tile's buses leave them eastward through the spine, and at 60% global
+# cells over the tiles inside it, so the end strips are left out. The
+# regions of the middle and the west are filled to about a third only,
+# because the tiles' buses pass them in the spine, and at 60% global
 # routing could not pass them.
 set fill 0.6
 set bus_fill $::env(YMIR_BUS_REGION_FILL)
@@ -90,25 +90,37 @@ set west_length [region_length $block $west_modules $bus_fill $spine_height]
 make_region $block west $west_modules [list \
     [list [$core xMin] $spine_bottom [expr {[$core xMin] + $west_length}] $spine_top]]
 
-# Registers next to the deal, which looks up each vector's gain in them
-set registers_length [region_length $block {registers} $bus_fill $spine_height]
-set registers_left [expr {[$core xMin] + $west_length}]
-source $::env(YMIR_FLOW_DIR)/register_array.tcl
-set registers_length [expr {max($registers_length, $array_right - $registers_left)}]
-make_region $block registers {registers} [list \
-    [list $registers_left $spine_bottom [expr {$registers_left + $registers_length}] $spine_top]]
-
 # Release at the middle, where the flags of all tiles meet
-set release_length [region_length $block {releaser} $fill $spine_height]
+set release_length [region_length $block {releaser} $bus_fill $spine_height]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-set release_left [expr {max($middle - $release_length / 2, $registers_left + $registers_length)}]
+set release_left [expr {$middle - $release_length / 2}]
 make_region $block release {releaser} [list \
     [list $release_left $spine_bottom [expr {$release_left + $release_length}] $spine_top]]
 
+# Return crossbar east of the release
+set crossbar_length [region_length $block {crossbar} $bus_fill $spine_height]
+set crossbar_left [expr {$release_left + $release_length}]
+make_region $block crossbar {crossbar} [list \
+    [list $crossbar_left $spine_bottom [expr {$crossbar_left + $crossbar_length}] $spine_top]]
+
 # Output FIFO at the east end
 set east_length [region_length $block {latents} $fill $spine_height]
-make_region $block east {latents} [list \
-    [list [expr {[$core xMax] - $east_length}] $spine_bottom [$core xMax] $spine_top]]
+set east_left [expr {[$core xMax] - $east_length}]
+make_region $block east {latents} [list [list $east_left $spine_bottom [$core xMax] $spine_top]]
+
+# Registers between the deal and the release, which look up and store each
+# issued vector's gain within one cycle. Global routing leaves its overflow
+# at the register region wherever it stands (run 20: 1,855 of 1,866 gcell
+# edges next to the deal, 1,942 of 2,856 east of the crossbar), so the
+# region reaches the release. The placer still packs the cells next to the
+# deal at its own density.
+set registers_length [region_length $block {registers} $::env(YMIR_REGISTER_REGION_FILL) $spine_height]
+set registers_left [expr {[$core xMin] + $west_length}]
+source $::env(YMIR_FLOW_DIR)/register_array.tcl
+set registers_length [expr {max($registers_length, $array_right - $registers_left)}]
+set registers_length [expr {min($registers_length, $release_left - $registers_left)}]
+make_region $block registers {registers} [list \
+    [list $registers_left $spine_bottom [expr {$registers_left + $registers_length}] $spine_top]]
 
 # APB bridge in the middle channel, south of the spine
 set column [expr {[llength $lefts] / 2}]

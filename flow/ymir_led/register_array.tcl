@@ -9,6 +9,7 @@
 # read logic is placed round them.
 set array_row_step 3
 set array_first_row 1
+set array_column_step 1
 
 # Rows of the spine, from the south
 set spine_rows {}
@@ -48,15 +49,17 @@ if {[dict size $words] != 160} {
     utl::error FLW 981 "Expected 160 gain words, found [dict size $words]."
 }
 
-# Columns between taps, east of the region's west edge
+# Columns between taps, east of the region's west edge, with the read
+# logic between them
 set slots_per_column [expr {([llength $spine_rows] - $array_first_row) / $array_row_step}]
 set column_count [expr {int(ceil(160.0 / $slots_per_column))}]
 set columns {}
-for {set index 0} {$index < [llength $taps] - 1 && [llength $columns] < $column_count} {incr index} {
-    set left [lindex $taps $index 1]
-    if {$left >= $registers_left} {
-        lappend columns [list $left [lindex $taps [expr {$index + 1}] 0]]
-    }
+set index 0
+while {$index < [llength $taps] - 1 && [lindex $taps $index 1] < $registers_left} {
+    incr index
+}
+for {} {$index < [llength $taps] - 1 && [llength $columns] < $column_count} {incr index $array_column_step} {
+    lappend columns [list [lindex $taps $index 1] [lindex $taps [expr {$index + 1}] 0]]
 }
 if {[llength $columns] < $column_count} {
     utl::error FLW 982 "The spine has room for [llength $columns] of $column_count gain register columns."

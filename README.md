@@ -25,6 +25,13 @@ markers (in a run of their own), a worse
 clock-pin slew, and three scan chain ends driven twice by the new chain
 order, which also fail equivalence and gate simulation
 (`runs/19-closure.rst`).
+Run 20 placed the gain vector as an array beside its clock gates, set the
+cells' transition limit on every pin and built the top on the routed
+tile's views. Four placements of the register region were taken through
+global routing, and none met the gate for detailed routing (best setup
+-525.4 ps, against -322.7 ps in run 19), because the registers' own wiring
+overflows the spine wherever the region stands (`runs/20-closure.rst`).
+Run 19's finished top is still the best routed database.
 The open items stand below and, row by row, in `signoff/pending`.
 
 ## Targets and results
@@ -65,16 +72,25 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
   gate simulation, power, IR, macros and record, with routing, LVS, slack,
   clocks, electrical and DRC open (`runs/19-closure.rst`).
 - Top: chain ends. The new chain order left `scan_out[32]` to `[34]`
-  driven twice; the ordering script now gives such a port a buffer of its
-  own, tried on a trial tree but not yet rebuilt.
+  driven twice in run 19; on run 20's tree every `scan_out` port has one
+  driver and no other load, but the top has not been routed with it.
 - Top: clock. ICGx3 gates without a tree raised the clock-pin slew at the
-  gain registers to 327.1 ps; the words' flops must stand by their gate,
-  or the trees come back.
+  gain registers to 327.1 ps in run 19. Run 20 places each word's flops in
+  one row beside its gate: 33.9 ps after the tree on estimated wires,
+  against 147.5 ps by the same script on run 19's finished top. Not yet
+  measured by sign-off on routed wires.
+- Top: register region. Its own wiring (221,011 um of half-perimeter in
+  about 100 x 45 um) needs more tracks than the spine gives, and global
+  routing leaves 1,100 to 2,900 gcell edges over capacity wherever the
+  region stands. Beat bus nets that cross it are detoured (88.4 fF and
+  622.5 ps on one net in run 20), and the gain lookup from the deal
+  through the region to the release misses by up to 832 ps when the
+  region is spread (`runs/20-closure.rst`).
 - Top: repair at global routing. Global routing now uses FastRoute, whose
   guides fit in 12% less wire than CUGR's and read setup -322.7 ps
-  against CUGR's -1417.6 ps on the same tree. Its gate report shows 4,374
-  slew misses: long nets such as the release path from the middle of the
-  spine to the west tiles are still unbuffered. In a side run, one
+  against CUGR's -1417.6 ps on the same tree. Its gate report showed 4,374
+  slew misses in run 19, when the tiles' inputs had no transition limit;
+  with the limit on every pin run 20 read 606 to 1,007. In a side run, one
   repair round outside the incremental route reached setup -157.96 ps
   and 75 slew misses, but legalization and the incremental route took it
   back to -324.44 ps and 295, so run 19 routed without repair
@@ -86,7 +102,11 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
   first 90 um (`runs/ymir_led-place.png`). Spine buses with planned
   repeaters are not yet placed.
 - Top: clock balance. The registers' late arrivals spread over 146.4 ps
-  at SS after the tree, against 40.0 ps in run 17.
+  at SS after the tree in run 19 and 110.7 ps in run 20, against 40.0 ps
+  in run 17.
+- Top: hold at global routing. Run 20 read misses of 54 to 85 ps at the
+  release registers on the global routes, against +9.98 ps after the tree
+  on estimated wires. Not yet traced.
 - Top: the ECO stage (`make top-eco`) is not in `make signoff`, because
   its detailed routing of the changed nets did not converge in run 18.
 - Top: flat timing stopped in its own annotation check in run 19; run 17
@@ -129,9 +149,8 @@ the placed tile, floorplans the top on it in `build/ci_top_floorplan` and
 runs the top's floorplan and scan check on that floorplan, which must pass,
 and on broken copies of it, which must fail for their own reasons.
 
-`make signoff` builds both levels from a clean checkout (the top up to
-routing against the tile's early views from its clock tree database, and
-finished against the routed tile's views), runs `signoff run`
+`make signoff` builds both levels from a clean checkout (the top on the
+routed tile's views, so the tile is built first), runs `signoff run`
 on the tile and then on the top, and then the project's own checks: the
 four-state reset simulation (`make xcheck`), the SLVT, utilization, outline
 and channel check (`make targets`, with its failing cases in `make
