@@ -191,3 +191,6 @@ by two 160-way selections, the lookup at issue and the APB read), or give
 the region cell padding so that the placer spreads it; route the beat bus
 over the tile rows on M6, as the plan intends for the long buses; and
 trace the hold misses of about 60 to 80 ps at the release registers.
+
+``runs/ymir_led-place.png`` shows placement D. ``runs/ymir_led-final.png``
+is still run 19's finished top.

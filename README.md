@@ -99,8 +99,8 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
 - Top: floorplan. The crossbar sits as one block at the middle of the
   spine, so results from the outer tiles travel up to about 270 um, and
   the west end packs the input, rank, deal and bit stream logic into its
-  first 90 um (`runs/ymir_led-place.png`). Spine buses with planned
-  repeaters are not yet placed.
+  first 90 um (`runs/ymir_led-place.png`, run 20's placement D). Spine
+  buses with planned repeaters are not yet placed.
 - Top: clock balance. The registers' late arrivals spread over 146.4 ps
   at SS after the tree in run 19 and 110.7 ps in run 20, against 40.0 ps
   in run 17.
