@@ -190,3 +190,45 @@ corrected plan.
        ``scan_en`` as before.
      - ``test=test_enable``, ``test=workload``, and sign-off's clocks
        check on the routed top
+   * - R19
+     - The gain lookup ran in one cycle from the deal's channel register at
+       the west end, through the 160-word AND-OR tree of the register file,
+       to the 32 entries of the release table. On the global routes of run
+       21 it missed setup at SS by 215.62 ps, 1,206.9 ps from clock pin to
+       D, of which some 490 ps lay after the tree.
+     - serious
+     - ``regs`` takes the channel from ``rank``, a cycle before the deal
+       issues it, and registers the looked-up gain. Gain writes are refused
+       while the block is busy, so the registered value equals the one that
+       the issue cycle read before; the table entry is written in the same
+       cycle as before.
+     - ``test=workload`` and ``test=images`` (a gain for each channel,
+       bit-exact), ``test=config`` (gain writes refused while busy), and the
+       top's timing at global routing (run 22)
+   * - R20
+     - The answer to a CDF read went in one cycle from the read tile, which
+       may stand at either end of the die, through the register file's
+       response mux to the bridge's read data register. After one repair
+       round at global routing (run 21, side run x3) the path from
+       ``tiles[14]`` missed setup at SS by 224.34 ps.
+     - minor
+     - ``regs`` registers the selected tile's answer and data before the
+       response. A CDF read already waits for its tile, so it answers one
+       ``core_clk`` cycle later; no other access changes.
+     - ``test=config`` (CDF read back from every tile), ``test=reset_apb``,
+       and the top's timing at global routing (run 22)
+   * - R21
+     - ``lat_out`` wrote an entry when all 16 tiles raised ``lane_valid``.
+       The AND of 16 pins across the die fed the entries' clock-gate
+       enables at the east end in the same cycle, and missed setup at SS
+       by 181.91 ps on the global routes of run 21 (side run x1).
+     - serious
+     - Every tile raises ``lane_valid`` three cycles after it takes
+       ``return_valid``, all in the same cycle, from registers reset by the
+       same core reset. ``lat_out`` times its write from ``return_valid``
+       through three registers of its own, so the enables are formed at
+       the east end, and the tiles' ``lane_valid`` outputs are left unread.
+       The latents still cross the die in their own cycle (cycle 15).
+     - ``test=workload``, ``test=peak``, ``test=backpressure`` and
+       ``test=latency`` (bit-exact, latency 15 cycles), and the top's
+       timing at global routing (run 22)

@@ -290,6 +290,17 @@ reaches release and ``par_in``, because ``lat_ready`` arrives late at the
 east edge and both stand far to the west. A credit therefore returns one
 cycle after the pop, and IDLE rises one cycle after the last latent leaves.
 
+Three paths would otherwise cross the die with logic in one cycle (see
+the design review, R19 to R21). The register file looks up the gain of
+the channel that rank hands to the deal, a cycle before issue, and
+registers it; the release table takes it with the channel at issue, and
+gain writes are refused while the block is busy, so the value is the
+same. ``lat_out`` writes an entry three cycles after release raises
+``return_valid``, the cycle in which every tile raises ``lane_valid``, so
+that its enables are formed at the east end. The register file registers
+the read tile's CDF answer before the response, so a CDF read answers one
+``core_clk`` cycle later than it would unregistered.
+
 Pipeline and latency
 --------------------
 

@@ -4,7 +4,7 @@ module lat_out (
     input  wire         clk,
     input  wire         reset_n,
     input  wire         scan_en,
-    input  wire [15:0]  lane_valid,
+    input  wire         return_valid,
     input  wire [255:0] lane_latent,
     input  wire [7:0]   latent_channel,
     output wire         lat_valid,
@@ -21,7 +21,8 @@ module lat_out (
     reg [263:0] head;
 
     wire [2111:0] entries;
-    wire          write = &lane_valid;
+    reg  [2:0]    return_delay;
+    wire          write = return_delay[2];
     wire          lat_pop;
     wire [3:0]    count_next = count + {3'd0, write} - {3'd0, lat_pop};
 
@@ -90,6 +91,16 @@ module lat_out (
 
     assign lat_data = head[255:0];
     assign lat_channel = head[263:256];
+
+    // Every tile raises lane_valid three cycles after return_valid, all in
+    // the same cycle. The write is timed from return_valid here, at the east
+    // end, so that the entry enables do not wait on 16 tiles across the die.
+    always @(posedge clk) begin
+        if (!reset_n)
+            return_delay <= 3'd0;
+        else
+            return_delay <= {return_delay[1:0], return_valid};
+    end
 
     always @(posedge clk) begin
         if (!reset_n) begin

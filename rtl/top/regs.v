@@ -27,7 +27,7 @@ module regs (
     output reg  [15:0]   stage_vectors,
     output wire [255:0]  class_map,
     input  wire [7:0]    gain_channel,
-    output wire [11:0]   gain_value
+    output reg  [11:0]   gain_value
 );
 
 `include "ymir_pkg.vh"
@@ -114,9 +114,19 @@ module regs (
             read_value[11:0] = gain_read;
     end
 
-    // Response, later for a CDF read that waits on its tile
-    wire        tile_answer = read_waiting & cfg_rvalid[cdf_read_tile];
-    wire [11:0] tile_rdata = cfg_rdata[12*cdf_read_tile +: 12];
+    // Response, later for a CDF read that waits on its tile. The tile's
+    // answer is registered here before it reaches the bridge, because the
+    // answering tile may stand at either end of the die.
+    reg         tile_answer;
+    reg  [11:0] tile_rdata;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            tile_answer <= 1'b0;
+        else
+            tile_answer <= read_waiting & cfg_rvalid[cdf_read_tile];
+        tile_rdata <= cfg_rdata[12*cdf_read_tile +: 12];
+    end
 
     assign response_valid = (request_valid & ~cdf_read) | tile_answer;
     assign response_error = request_valid & (request_write ? write_refused : ~at_known);
@@ -205,7 +215,13 @@ module regs (
         end
     end
 
-    assign gain_value = gain_lookup;
+    // The lookup takes the channel from rank, a cycle before the deal
+    // issues it, and is registered here, so that the release table's write
+    // does not wait on the lookup tree. Gain writes are refused while the
+    // block is busy, so the value is the one that the issue cycle would read.
+    always @(posedge clk) begin
+        gain_value <= gain_lookup;
+    end
 
     // CDF write broadcast and read from one tile
     always @(posedge clk) begin

@@ -106,6 +106,7 @@ module ymir_led (
     wire [15:0]  cfg_rvalid;
     wire [191:0] cfg_rdata;
     wire [7:0]   issue_channel;
+    wire [7:0]   rank_channel;
 
     regs registers (
         .clk             (core_clk),
@@ -133,7 +134,7 @@ module ymir_led (
         .threshold       (threshold),
         .stage_vectors   (stage_vectors),
         .class_map       (class_map),
-        .gain_channel    (issue_channel),
+        .gain_channel    (rank_channel),
         .gain_value      (issue_gain)
     );
 
@@ -168,7 +169,6 @@ module ymir_led (
     wire [63:0]  rank_position;
     wire [63:0]  rank_class;
     wire [191:0] rank_mean;
-    wire [7:0]   rank_channel;
 
     rank ranking (
         .clk              (core_clk),
@@ -259,6 +259,8 @@ module ymir_led (
     wire [63:0]  result_position;
     wire [191:0] result_residual;
     wire [191:0] return_residual;
+    // Each tile's lane_valid is left unread: lat_out times its write from
+    // return_valid, three cycles on, as every tile does
     wire [15:0]  lane_valid;
     wire [255:0] lane_latent;
 
@@ -291,7 +293,7 @@ module ymir_led (
         .clk            (core_clk),
         .reset_n        (core_reset_n),
         .scan_en        (scan_en),
-        .lane_valid     (lane_valid),
+        .return_valid   (return_valid),
         .lane_latent    (lane_latent),
         .latent_channel (latent_channel),
         .lat_valid      (lat_valid),
