@@ -17,6 +17,45 @@ proc gate_report {label} {
     puts "gate $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 }
 
+# Count the setup misses by the top-level instance of their start and end
+# point, so that the classes of path that decide the gate show beyond the
+# five worst endpoints. Tile pins count as "tiles".
+proc gate_groups {label} {
+    set paths [find_timing_paths -path_delay max -group_path_count 20000 \
+        -endpoint_path_count 1 -slack_max 0]
+    set total [llength $paths]
+    array set count {}
+    array set worst {}
+    foreach path $paths {
+        set ends {}
+        foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+            set name [get_full_name $pin]
+            set unit [lindex [split $name /] 0]
+            if {[llength [split $name /]] == 1} {
+                set unit "port"
+            } elseif {[string match tiles* $unit]} {
+                set unit "tiles"
+            }
+            lappend ends $unit
+        }
+        set key [join $ends " -> "]
+        set slack [get_property $path slack]
+        incr count($key)
+        if {![info exists worst($key)] || $slack < $worst($key)} {
+            set worst($key) $slack
+        }
+    }
+    puts "gate $label: $total setup misses by start and end unit"
+    set rows {}
+    foreach key [array names worst] {
+        lappend rows [list $worst($key) $key]
+    }
+    foreach row [lsort -real -index 0 $rows] {
+        set key [lindex $row 1]
+        puts [format "  %-40s %6d  worst %8.2f ps" $key $count($key) $worst($key)]
+    }
+}
+
 # Keep repair off the tiles and their halos. The resizer puts a buffer on
 # its net's Steiner tree wherever that runs, over a tile too, so
 # legalization must be free to carry it to the tile's edge.
@@ -48,6 +87,7 @@ check_placement -verbose
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 gate_report "global route"
+gate_groups "global route"
 
 # Repair slew, capacitance, setup and hold on the global routes, then
 # legalize and route the changed nets. The incremental route starts only
