@@ -232,3 +232,31 @@ corrected plan.
      - ``test=workload``, ``test=peak``, ``test=backpressure`` and
        ``test=latency`` (bit-exact, latency 15 cycles), and the top's
        timing at global routing (run 22)
+   * - R22
+     - The core reset from the synchronizer at the west end reached every
+       register of ``lat_out`` at the east end in one cycle, through the
+       select of its 264-bit head and its clock-gate enables, and missed
+       setup at SS by 152.44 ps at 269 endpoints on the global routes of
+       run 22.
+     - serious
+     - ``lat_out`` registers the reset at the east end and resets its own
+       registers from that copy, a cycle after the rest of the core, on
+       assertion and on release. ``lat_valid`` still drops at once, from
+       the reset itself. Nothing leaves the FIFO while ``lat_valid`` is
+       low, and nothing reaches it for several cycles after the release.
+     - ``test=resets`` (core reset in traffic), ``test=backpressure``, and
+       the top's timing at global routing (run 23)
+   * - R23
+     - The release table's write enables decoded the deal's 5-bit VSN
+       after the spine wire from the west end to the release, ahead of the
+       32 entries' clock gates, and missed setup at SS by 136.57 ps on the
+       global routes of run 22. Registering the write at the release
+       instead was rejected: a vector that reaches no tile is complete two
+       cycles after its issue, and its gain must stand in
+       ``release_gain`` by then.
+     - serious
+     - The deal registers the VSN one-hot beside its 5-bit form, so that
+       each clock gate's enable is the issue valid and one wire.
+     - ``test=latency`` (vectors with no coded position, gains
+       bit-exact), ``test=peak``, ``test=workload``, and the top's timing
+       at global routing (run 23)

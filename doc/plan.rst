@@ -299,7 +299,11 @@ same. ``lat_out`` writes an entry three cycles after release raises
 ``return_valid``, the cycle in which every tile raises ``lane_valid``, so
 that its enables are formed at the east end. The register file registers
 the read tile's CDF answer before the response, so a CDF read answers one
-``core_clk`` cycle later than it would unregistered.
+``core_clk`` cycle later than it would unregistered. Two more follow
+from run 22 (R22, R23): ``lat_out`` resets its own registers from a copy
+of the core reset registered at the east end, a cycle after the rest of
+the core, and the deal registers the VSN one-hot for the release table's
+write enables.
 
 Pipeline and latency
 --------------------

@@ -17,6 +17,7 @@ module deal (
     output wire         advance,
     output reg          issue_valid,
     output reg  [4:0]   issue_vsn,
+    output reg  [31:0]  issue_vsn_select,
     output reg  [191:0] issue_mean,
     output reg  [7:0]   issue_channel,
     output reg  [15:0]  job_valid,
@@ -159,6 +160,9 @@ module deal (
 
     always @(posedge clk) begin
         issue_vsn <= vsn_tail;
+        // One-hot VSN for the release table's write enables, decoded here
+        // from the register so that the enables across the spine are wires
+        issue_vsn_select <= 32'd1 << vsn_tail;
         issue_mean <= rank_mean;
         issue_channel <= rank_channel;
         job_slot <= tile_slot;

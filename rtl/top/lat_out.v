@@ -26,7 +26,17 @@ module lat_out (
     wire          lat_pop;
     wire [3:0]    count_next = count + {3'd0, write} - {3'd0, lat_pop};
 
-    // Drop valid at once on core reset
+    // Drop valid at once on core reset. The FIFO's own registers take the
+    // reset a cycle later, from a register at the east end, so that the
+    // reset from the synchronizer at the west end only has to reach it.
+    // lat_valid is low from the assertion, so nothing leaves in that cycle,
+    // and nothing arrives for many cycles after the release.
+    reg reset_east_n;
+
+    always @(posedge clk) begin
+        reset_east_n <= reset_n;
+    end
+
     assign lat_valid = not_empty & reset_n;
     assign lat_pop = lat_valid & lat_ready;
 
@@ -75,12 +85,12 @@ module lat_out (
         head_reset = write && write_pointer == 3'd0 ? incoming : entries[263:0];
     end
 
-    wire [263:0] head_next = !reset_n ? head_reset : lat_pop ? head_popped : head_kept;
+    wire [263:0] head_next = !reset_east_n ? head_reset : lat_pop ? head_popped : head_kept;
     wire head_clk;
 
     clock_gate head_gate (
         .clk         (clk),
-        .enable      (write | lat_pop | ~reset_n),
+        .enable      (write | lat_pop | ~reset_east_n),
         .test_enable (scan_en),
         .gated_clk   (head_clk)
     );
@@ -96,14 +106,14 @@ module lat_out (
     // the same cycle. The write is timed from return_valid here, at the east
     // end, so that the entry enables do not wait on 16 tiles across the die.
     always @(posedge clk) begin
-        if (!reset_n)
+        if (!reset_east_n)
             return_delay <= 3'd0;
         else
             return_delay <= {return_delay[1:0], return_valid};
     end
 
     always @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_east_n) begin
             write_pointer <= 3'd0;
             read_select <= 8'd1;
             count <= 4'd0;

@@ -7,7 +7,7 @@ module release_control (
     input  wire [15:0] flag_head,
     input  wire [15:0] flag_next,
     input  wire        issue_valid,
-    input  wire [4:0]  issue_vsn,
+    input  wire [31:0] issue_vsn_select,
     input  wire [7:0]  issue_channel,
     input  wire [11:0] issue_gain,
     input  wire        lat_popped,
@@ -34,14 +34,12 @@ module release_control (
     genvar vsn;
     generate
         for (vsn = 0; vsn < 32; vsn = vsn + 1) begin : table_entries
-            localparam [4:0] INDEX = vsn;
-
             wire       entry_clk;
             reg [19:0] entry;
 
             clock_gate gate (
                 .clk         (clk),
-                .enable      (issue_valid && issue_vsn == INDEX),
+                .enable      (issue_valid && issue_vsn_select[vsn]),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );

@@ -193,6 +193,7 @@ module ymir_led (
     wire [15:0]  job_credit;
     wire         issue_valid;
     wire [4:0]   issue_vsn;
+    wire [31:0]  issue_vsn_select;
     wire [191:0] issue_mean;
     wire [15:0]  job_valid;
     wire [31:0]  job_slot;
@@ -217,6 +218,7 @@ module ymir_led (
         .advance          (advance),
         .issue_valid      (issue_valid),
         .issue_vsn        (issue_vsn),
+        .issue_vsn_select (issue_vsn_select),
         .issue_mean       (issue_mean),
         .issue_channel    (issue_channel),
         .job_valid        (job_valid),
@@ -270,12 +272,12 @@ module ymir_led (
         .scan_en        (scan_en),
         .flag_head      (flag_head),
         .flag_next      (flag_next),
-        .issue_valid    (issue_valid),
-        .issue_vsn      (issue_vsn),
-        .issue_channel  (issue_channel),
-        .issue_gain     (issue_gain),
-        .lat_popped     (lat_popped),
-        .release_valid  (release_valid),
+        .issue_valid      (issue_valid),
+        .issue_vsn_select (issue_vsn_select),
+        .issue_channel    (issue_channel),
+        .issue_gain       (issue_gain),
+        .lat_popped       (lat_popped),
+        .release_valid    (release_valid),
         .release_gain   (release_gain),
         .release_done   (release_done),
         .return_valid   (return_valid),
