@@ -38,7 +38,10 @@ module lat_out (
     end
 
     assign lat_valid = not_empty & reset_n;
-    assign lat_pop = lat_valid & lat_ready;
+    // The pop leaves the reset out: while the reset holds lat_valid low the
+    // consumer takes nothing, and the FIFO is reset a cycle later, so a pop
+    // in that first cycle only empties an entry that the reset clears.
+    assign lat_pop = not_empty & lat_ready;
 
     // Entries, each on its own gated clock
     genvar entry;
