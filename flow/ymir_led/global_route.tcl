@@ -26,6 +26,7 @@ proc gate_groups {label} {
     set total [llength $paths]
     array set count {}
     array set worst {}
+    array set worst_ends {}
     foreach path $paths {
         set ends {}
         foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
@@ -43,6 +44,7 @@ proc gate_groups {label} {
         incr count($key)
         if {![info exists worst($key)] || $slack < $worst($key)} {
             set worst($key) $slack
+            set worst_ends($key) [list [get_property $path startpoint] [get_property $path endpoint]]
         }
     }
     puts "gate $label: $total setup misses by start and end unit"
@@ -53,6 +55,14 @@ proc gate_groups {label} {
     foreach row [lsort -real -index 0 $rows] {
         set key [lindex $row 1]
         puts [format "  %-40s %6d  worst %8.2f ps" $key $count($key) $worst($key)]
+    }
+
+    # The worst path of the eight worst classes, with slews and loads
+    foreach row [lrange [lsort -real -index 0 $rows] 0 7] {
+        set key [lindex $row 1]
+        lassign $worst_ends($key) from to
+        puts "gate $label: worst path of $key"
+        report_checks -from $from -to $to -fields {slew cap fanout} -digits 1 -scenes slow
     }
 }
 
