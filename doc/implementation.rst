@@ -373,9 +373,9 @@ the clock tree can use the whole spine.
      - ``bridge``
      - middle channel, south of the spine
 
-The registers stand between the deal and the release, because the deal
-looks up each issued vector's gain in them and the release stores it
-within one cycle. Their region reaches the release region at a fill of
+The registers stand between the deal and the release, because they look
+up the gain of the channel that rank hands to the deal and the release
+stores it at issue (design review R19). Their region reaches the release region at a fill of
 0.15 (``YMIR_REGISTER_REGION_FILL``), but the placer packs their cells at
 its own density next to the deal all the same. Global routing leaves its
 overflow at the register region wherever the region stands, because the
@@ -397,6 +397,17 @@ net and the shift links between a word's flops crossed the region
 (clock-pin slew 327.1 ps, and 2.17 ns at scan inputs). After global
 placement ``place_global.tcl`` frees the array again, so that repair may
 size its flops and legalization make room for them.
+
+Wires are estimated at twice the platform's resistance for signal nets
+(``setrc.tcl``), so that repair at placement and after the tree sizes and
+buffers the long nets as the global routes need. On run 22's database one
+spine net of three sinks took 226.8 ps on the global routes and 59.6 ps on
+the platform's estimate at nearly equal load, since its routes change
+layer from M2 to M7 at each branch. With the stricter estimate, setup at
+global routing went from -170.2 ps (TNS -6.8 ns, 336 slew misses, run 24)
+to -115.3 ps (TNS -16.9 ns, 60 slew misses, run 25), and the overflow in
+the register region from 1,058 to 3,166 gcell edges
+(``runs/22-cross-die.rst``).
 
 Pins
 ~~~~

@@ -51,7 +51,11 @@ built. Since run 21 the flow builds the top with a spine of 53.46 um
 between the rows and channels of 11.92 um (a column pitch of 80.496 um):
 a die of 657.72 x 328.86 um (216,297.8 um2) with end strips of 11.74 um
 (west) and 11.77 um (east). That outline has been placed and routed
-globally but not yet in detail, so no view of it is delivered.
+globally but not yet in detail, so no view of it is delivered. Run 19's
+views are also of the top's RTL before runs 22 to 24, which registered
+three paths and changed two more inside the top (design review R19 to
+R23). The ports and their budgets did not change; a CDF read through the
+APB answers one ``core_clk`` cycle later.
 
 Pins
 ~~~~

@@ -1,5 +1,5 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
-00-trial-synthesis,tile,synth,,,,,,32038,,NUM_CLASSES 6 (33767 at 8; 34975 at 10); yosys and ABC, no flow
+00-trial-synthesis,tile,synth,,,,,,32038,,"NUM_CLASSES 6 (33767 at 8; 34975 at 10); yosys and ABC, no flow"
 00-trial-synthesis,top,synth,,,,,,24208,,tiles as black boxes
 01-tile-pdn,tile,floorplan,,,,,,,,M4 straps cut the rails off the M5 via stacks (PDN-0179); M4 kept to the ring
 02-tile-gate,tile,place,,,,,,,,gate after global placement found 7326 open supply pins; moved after detailed placement
@@ -24,23 +24,23 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 12-tile-signoff-3,tile,signoff,-22.1,-87.8,-16.3,0,0,40319,5639,port buffers on scan_out; input hold margin 20 ps in the flow; slew 22 pins over; drop 0.16%
 13-tile-eco,tile,eco,-33.7,-1297,-16.6,0,0,,,144 hand hold buffers; slew passed; setup lost on beat_data inputs; 8 patches missing from GDS (LVS)
 14-top-spine,top,cts,2.3,0.0,7.4,,,,,spine 45 um; bus regions at 35%; GRT stopped after 64 overflow iterations
-13-tile-eco,tile,eco,-42.9,-207.6,-14.7,0,0,,,second ECO: 13 hand hold buffers; LVS clean; slew 38 pins over at FF; checks slack, electrical and LVS only
+13-tile-eco,tile,eco,-42.9,-207.6,-14.7,0,0,,,"second ECO: 13 hand hold buffers; LVS clean; slew 38 pins over at FF; checks slack, electrical and LVS only"
 15-tile-budget,tile,signoff,3.8,0.0,5.2,0,0,40385,5644,minimum input delay 30 ps; slew margin 10%; ECO setup margin 12 ps; SIGNOFF PASS; utilization 66.7%
-16-top-route,top,drt,,,,,246,,,CUGR global route with the clock rules taken off; 246 violations after 17 detailed rounds (3 h at 7 threads); stopped by the session's end, no database
-17-top-signoff,top,signoff,-1826.7,-808600,-47.3,,45,47462,7253,first full sign-off of the top: FAIL in routing, drc, lvs, slack, clocks and electrical, all at the register region's hot spot or on nets that no repair after routing buffered; 23 checks passed
-17-top-signoff,tile,signoff,3.8,0.0,5.2,0,0,40385,5644,tile rebuilt from a clean build folder; SIGNOFF PASS, record check equal to run 15
+16-top-route,top,drt,,,,,246,,,"CUGR global route with the clock rules taken off; 246 violations after 17 detailed rounds (3 h at 7 threads); stopped by the session's end, no database"
+17-top-signoff,top,signoff,-1826.7,-808600,-47.3,,45,47462,7253,"first full sign-off of the top: FAIL in routing, drc, lvs, slack, clocks and electrical, all at the register region's hot spot or on nets that no repair after routing buffered; 23 checks passed"
+17-top-signoff,tile,signoff,3.8,0.0,5.2,0,0,40385,5644,"tile rebuilt from a clean build folder; SIGNOFF PASS, record check equal to run 15"
 17-top-clock-buffers,top,drt,,,,,25,,,experiment from run 17's placement: tree buffers BUFx8 and BUFx4 in place of BUFx24; 25 router violations after ten rounds against 380; not finished or signed off
-18-top-eco,top,grt,-1638.9,-594560,-136.3,58950,,,,report hook on the flow's global route step with CUGR, from run 18's tree database: the spine's detours already show before detailed routing
-18-top-eco,top,eco-repair,-962.8,-88000,8.0,,,,,ECO stage's own estimate after repair_design and setup and hold repair on the routed top (from -2055.0 ps and -110.7 ps); 2115 hold buffers; detailed routing of the changed nets stopped at 74025 violations after three rounds, not converging
-18-top-fastroute,top,grt,,,,165,,,,FastRoute in place of CUGR on run 18's tree database: 165 gcell edges over capacity, 1229398 um, 16.8% of the layers' tracks used; 3 h 23 min, then GRT-0116 in the flow's incremental route after power recovery, so no timing report
+18-top-eco,top,grt,-1638.9,-594560,-136.3,58950,,,,"report hook on the flow's global route step with CUGR, from run 18's tree database: the spine's detours already show before detailed routing"
+18-top-eco,top,eco-repair,-962.8,-88000,8.0,,,,,"ECO stage's own estimate after repair_design and setup and hold repair on the routed top (from -2055.0 ps and -110.7 ps); 2115 hold buffers; detailed routing of the changed nets stopped at 74025 violations after three rounds, not converging"
+18-top-fastroute,top,grt,,,,165,,,,"FastRoute in place of CUGR on run 18's tree database: 165 gcell edges over capacity, 1229398 um, 16.8% of the layers' tracks used; 3 h 23 min, then GRT-0116 in the flow's incremental route after power recovery, so no timing report"
 19-closure,tile,cts,-16.75,,0.65,,,,,chains ordered by clock leaf after the tree: 349 hold endpoints and 788 hold buffers (3564 with the chains by place on the first outline); placement estimate
 19-closure,tile,signoff,8.05,0.0,9.16,0,0,37357,5458,outline 68.58 x 136.62 um; utilization 60.6%; SIGNOFF PASS with 28 checks after the record of the new outline's figures
 19-trial-cugr,top,grt,-1417.6,-589453,-312.7,55633,,,,trial tree of run 19 on the first tile outline; CUGR; overflow is CUGR's wire overflow; before repair
 19-trial-fastroute,top,grt,-551.6,-87921,-29.3,1035,,,,same trial tree; FastRoute with 15 rounds; overflow in gcell edges; 1160020 um against 1313225; before repair
 19-closure,top,grt,-322.7,-126006,-40.1,1117,,,,FastRoute with 15 rounds on run 19's tree (chains by leaf and direct register gates); 4374 slew and 183 capacitance misses; detailed routing started without repair
-19-closure,top,drt,,,,,816,44482,6905,detailed routing from FastRoute's guides, ten rounds: 68504 to 1382, 816 at the end; scan_out[32] to [34] broken by the chain order (structure and scan shift fail)
+19-closure,top,drt,,,,,816,44482,6905,"detailed routing from FastRoute's guides, ten rounds: 68504 to 1382, 816 at the end; scan_out[32] to [34] broken by the chain order (structure and scan shift fail)"
 19-closure,top,signoff,-361.7,-150200,-34.5,,,44482,6905,SIGNOFF FAIL (15 passed) without drc and mutants; TT setup -61.5 ps; 777 router violations; 69 shorts; clock-pin slew 327.1 ps; chain ends 32 to 34 driven twice (structure; equiv; rtl; gatesim; power and ir fail)
-19-grt-repair,top,grt-repair,-324.4,-94934,-26.3,,,,,side run: one repair round at global routing; after repair_timing -158.0 ps and +10.0 ps, then legalization and the incremental route took it back; 295 slew misses; repair_timing 3743 s
+19-grt-repair,top,grt-repair,-324.4,-94934,-26.3,,,,,"side run: one repair round at global routing; after repair_timing -158.0 ps and +10.0 ps, then legalization and the incremental route took it back; 295 slew misses; repair_timing 3743 s"
 20-tile-cts-check,tile,cts,,,,,,,,side run of the tile's tree step with the chain-end fix: database byte-equal to run 19's (SHA-1 ce456ee6); stamps brought up without routing again
 20-closure-a,top,grt,-576.3,-255706,-68.1,1866,,,,gain array next to the deal (fill 0.35); 657 slew misses; after the tree -38.75 ps and 3285 hold buffers; detailed routing not started
 20-closure-b,top,grt,-1117.9,-195174,-85.0,2856,,,,gain array east of the crossbar (fill 0.35); 1007 slew misses; after the tree -2.04 ps and 3135 hold buffers; overflow moved with the region
@@ -52,3 +52,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 21-spine,top,grt,-215.6,-74382,-8.9,1604,,,,spine 53.46 um and channels 11.92 um (die 657.72 x 328.86 um; end strips 11.74 and 11.77 um); 395 slew misses; after the tree -42.63 ps and 2950 hold buffers; the flow's state; detailed routing not started
 21-x4,top,grt,-215.6,-74382,-8.9,1604,,,,run 21's tree routed again with -critical_nets_percentage 10: figures equal to run 21's; 4 threads
 21-x5,top,grt,-251.9,-143094,-34.0,795,,,,spine 53.46 um with the array in every 4th row (4 columns); worst paths the tiles' lanes into the latent FIFO; 293 slew misses; after the tree -43.75 ps and 3018 hold buffers; 4 threads
+22-cross-die,top,grt,-219.5,-46025,-37.2,1368,,,,RTL: gain lookup registered in regs; CDF answer registered; lat_out write from return_valid; after the tree -0.24 ps and 3287 hold buffers; 589 slew misses; worst tiles to tiles through the crossbar
+23-cross-die,top,grt,-299.8,-58791,-7.3,1583,,,,RTL: lat_out reset from an east-end register; release table enables from a VSN one-hot; after the tree +0.97 ps and 2957 hold buffers; 531 slew misses; worst the gain lookup inside the overflowing strip
+23-x7,top,grt,-299.8,-58791,-7.3,1583,,,,run 23's tree with clock nets on M4 to M7 (set_routing_layers -clock): figures equal to run 23's; 4 threads
+23-x8,top,grt,-172.5,-2594,-13.7,3206,,,,run 23's netlist with signal wires estimated at twice the platform's resistance; after the tree -206.19 ps on that estimate and 2753 hold buffers; 62 slew misses; 76 setup endpoints; 6 threads
+24-cross-die,top,grt,-170.2,-6766,5.1,1058,,,,RTL: lat_out's pop without the reset; after the tree +1.06 ps and 646 hold buffers; 336 slew misses; 198 setup endpoints; worst the release loop from tiles[1] to tiles[15]
+24-x9,top,grt,-233.7,-30102,-12.3,1408,,,,run 24's netlist at a placement density of 0.40 (FIFO region filled to 0.4); after the tree +0.25 ps and 720 hold buffers; 78 slew misses; 5 threads
+25-cross-die,top,grt,-115.3,-16949,-11.3,3166,,,,run 24's netlist with signal wires estimated at twice the platform's resistance; after the tree -207.39 ps on that estimate and 2852 hold buffers; 60 slew misses; 381 setup endpoints; the flow's state; detailed routing not started

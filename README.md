@@ -36,7 +36,15 @@ Run 21 widened the spine to 53.46 um, as far as the 2:1 outline and the
 -215.6 ps (TNS -74.4 ns, 1,604 gcell edges over capacity, 395 slew
 misses), against -525.4 ps in run 20 and -322.7 ps in run 19, still short
 of the gate for detailed routing (`runs/21-spine.rst`).
-Run 19's finished top is still the best routed database.
+Runs 22 to 25 registered or re-timed five single-cycle paths that crossed
+the die with logic (review rows R19 to R23) and estimate signal wires at
+twice the platform's resistance, so that repair at placement sizes the
+long nets: setup at global routing -115.3 ps (TNS -16.9 ns, 60 slew
+misses), the best yet, but 3,166 gcell edges over capacity in a strip of
+the register region where the west end's buses cross it
+(`runs/22-cross-die.rst`). The gate for detailed routing is still not met.
+Run 19's finished top is still the best routed database, of the RTL
+before run 22.
 The open items stand below and, row by row, in `signoff/pending`.
 
 ## Targets and results
@@ -87,17 +95,26 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
 - Top: register region. Its own wiring (221,011 um of half-perimeter in
   about 100 x 45 um) needed more tracks than a 45 um spine gives: 1,100 to
   2,900 gcell edges over capacity wherever the region stood in run 20.
-  With the spine at 53.46 um, run 21 leaves 1,604 edges, at the region's
-  west part (x = 120 to 200 um), and no beat bus net among the five worst
-  setup endpoints (`runs/21-spine.rst`).
-- Top: single-cycle paths across the spine. At global routing in run 21
-  the gain lookup from the deal through the register file to the release
-  table misses by 215.6 ps, with its capture clock 83.9 ps before its
-  launch clock; a west tile's `lane_valid` to the latent FIFO's clock
-  gates at the east end misses by 181.9 ps (side run x1), and a CDF read
-  from `tiles[14]` to the APB bridge by 224.3 ps after repair (side run
-  x3). These are set by the RTL's cycle boundaries and the clock tree's
-  balance, not by congestion.
+  With the spine at 53.46 um, run 24 leaves 1,058 edges, nearly all in a
+  strip at x = 140 to 160 um where the buses from the west end cross the
+  array; with the stricter estimate of run 25, whose repeaters stand in
+  the same strip, 3,166. A placement density of 0.40 (side run x9) spread
+  the strip instead of thinning it (`runs/22-cross-die.rst`).
+- Top: single-cycle paths across the spine. Runs 22 to 24 took the gain
+  lookup, the CDF answer, the latent FIFO's write enables and reset and
+  the release table's enables off the list of misses (review rows R19 to
+  R23). At global routing in run 25 the worst paths are the return
+  crossbar from a west tile through the middle back to the west end
+  (-115.25 ps), `lat_ready` into the FIFO's head behind two hold buffers
+  (-76.80 ps, 264 endpoints) and the beat broadcast to the east tiles
+  (-73.63 ps). On the placement's estimate every run from 23 on met
+  setup after the tree; the global routes add 170 to 300 ps to paths
+  through the strip, by resistance more than by length, and clock the
+  top's registers 55 ps later against the tiles' pins (run 22).
+- Top: tile outputs. A tile's output carries no load limit in its timing
+  view, so repair left `flag_next` of `tiles[1]` driving 46.4 fF of wire
+  (465.3 ps from the tile's clock pin, run 24). No buffer stands at the
+  tile's pins yet.
 - Top: repair at global routing. Global routing uses FastRoute, whose
   guides fit in 12% less wire than CUGR's and read setup -322.7 ps
   against CUGR's -1417.6 ps on the same tree (run 19). One repair round at
@@ -109,7 +126,7 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
 - Top: floorplan. The crossbar sits as one block at the middle of the
   spine, so results from the outer tiles travel up to about 270 um, and
   the west end packs the input, rank, deal and bit stream logic into its
-  first 90 um (`runs/ymir_led-place.png`, run 21's placement). Spine
+  first 90 um (`runs/ymir_led-place.png`, run 25's placement). Spine
   buses with planned repeaters are not yet placed.
 - Top: clock balance. The registers' late arrivals spread over 146.4 ps
   at SS after the tree in run 19, 110.7 ps in run 20 and 60.9 ps in run
@@ -119,7 +136,9 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
   insertion delay that the two do not share (`runs/21-spine.rst`).
 - Top: hold at global routing. Run 20 read misses of 54 to 85 ps at the
   release registers on the global routes; run 21, with the wider spine,
-  -8.92 ps at worst, which repair can take (`runs/21-spine.rst`).
+  -8.92 ps at worst, which repair can take (`runs/21-spine.rst`); run
+  24 met hold at global routing (+5.13 ps), run 25 read -11.32 ps
+  (`runs/22-cross-die.rst`).
 - Top: the ECO stage (`make top-eco`) is not in `make signoff`, because
   its detailed routing of the changed nets did not converge in run 18.
 - Top: flat timing stopped in its own annotation check in run 19; run 17
@@ -146,6 +165,26 @@ The bench figures did not move (965.1, 1000 and 15), and the mutation
 check passed with the known survivor. A later change to `rtl/` needs a
 reason from a report, a review row or a failing test, named in its commit
 message.
+
+Runs 22 to 24 changed the top's RTL for paths that crossed the die with
+logic in one cycle at global routing (review rows R19 to R23,
+`runs/22-cross-die.rst`); the tile's RTL is unchanged:
+
+- a786e95: the gain lookup takes rank's channel a cycle before issue and
+  is registered in `regs` (run 21: -215.6 ps); `regs` registers the read
+  tile's CDF answer, so a CDF read answers one `core_clk` cycle later
+  (-224.3 ps); `lat_out` times its write from `return_valid` through three
+  registers, as every tile does, instead of the AND of 16 `lane_valid`
+  pins (-181.9 ps).
+- 0173ebe: `lat_out` resets its registers from a copy of the core reset
+  registered at the east end (run 22: -152.4 ps at 269 endpoints); the
+  deal registers the VSN one-hot for the release table's write enables
+  (-136.6 ps).
+- 72602a8: `lat_out`'s pop no longer takes the reset (run 23: -197.3 ps).
+
+The bench figures did not move (965.1, 1000 and 15); coverage and the
+mutation check passed after each. Run 19's routed top, and the views built
+from it, are of the RTL before a786e95.
 
 ## Using the repository
 
