@@ -89,6 +89,9 @@ export YMIR_TRUNK_REPEAT_UM = 60
 export YMIR_REGISTER_CLOCK_LEAD = 4
 export YMIR_GATE_CLOCK_LEAD = 1
 export YMIR_BALANCE_BUFFER_PS = 26
+# A leaf buffer further than this outside its registers' box moves to them
+# (leaf_moves.tcl)
+export YMIR_LEAF_REACH_UM = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(YMIR_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -1,9 +1,11 @@
 # Ymir-LED top timing and electrical ECO on the routed database
 #
-# The flow routes the top with no repair between global and detailed
-# routing (see the Routing section of config.mk), so slew, capacitance,
-# setup and hold are repaired here on the routed wires, and only the nets
-# that change are routed again.
+# The last slew, setup and hold misses of the routed top are repaired here
+# on the routed wires, and only the nets that change are routed again: the
+# same steps as the tile's ECO stage. Run 26 left 196 setup endpoints
+# (-77.9 ps at SS, the beat broadcast to the east tiles), 13 hold endpoints
+# (-17.0 ps) and 4 slew misses after detailed routing, against -22.03 ps,
+# +10.01 ps and 4 misses on the global routes.
 
 # Load both corners and the finished top with the flow's parasitics. They
 # are read, not extracted here, because extraction drops the router's
@@ -25,20 +27,32 @@ read_spef -corner fast $::env(ECO_SPEF)
 # The cells that the flow keeps off, as its load step sets them
 set_dont_use $::env(TOP_DONT_USE)
 
+# The tile's timing view is scalar: its setup arcs hold at the ideal input
+# transition at which it was written, while the top drives the tile's pins
+# at up to 138 ps (run 26). Flat timing of run 26 read the worst path
+# into a tile, the beat broadcast to tiles[14], 52.4 ps worse than the
+# view did (-130.3 ps against -77.9), since the tile's first input buffer
+# is slower at that slew. Paths captured at a tile are repaired here with
+# that much more setup uncertainty, at the tiles' clock pins.
+set_clock_uncertainty -setup $::env(ECO_TILE_SETUP_UNCERTAINTY) [get_pins -hierarchical tiles*/core_clk]
+
 proc eco_report {label} {
     set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
     set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
     set tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
     set slew [sta::max_slew_violation_count]
     set cap [sta::max_capacitance_violation_count]
-    utl::info FLW 970 [format "ECO %s: setup %.1f ps (TNS %.1f ns), hold %.1f ps, %d slew and %d capacitance misses." \
+    utl::info FLW 970 [format "ECO %s: setup %.1f ps (TNS %.3f ns), hold %.1f ps, %d slew and %d capacitance misses." \
         $label $setup $tns $hold $slew $cap]
 }
 eco_report "before repair"
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
+report_check_types -max_slew -max_capacitance -violators
 
-# Record every net's pins and their places, to find the nets that change
+# Record every net's pins and their places, to find the nets that change.
+# The fill goes first; it is placed again after routing.
+remove_fillers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc net_signature {net} {
@@ -60,82 +74,38 @@ foreach inst [$block getInsts] {
     dict set old_cells [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair slew and capacitance first, then setup and hold. New and resized
-# cells take their wires from global routing until the detailed router has
-# run. The margins follow the tile's ECO stage, where sign-off read paths
-# up to 6 ps slower than this stage's own parasitics.
-remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-repair_design -verbose
-eco_report "after repair_design"
-repair_timing -setup -setup_margin 12 -verbose
-eco_report "after setup repair"
-repair_timing -hold -hold_margin 8 -verbose
-eco_report "after hold repair"
-
-# Cells that repair put over a tile lie beyond legalization's reach
-# (DPL-0036), so move each new cell to the nearest free edge of the tile's
-# halo first. The channels between tiles are 10.6 um wide.
+# Keep repair off the tiles and their halos, as the global routing step
+# does: legalization carries a new cell from over a tile to its edge
 set halo [expr {round($::env(YMIR_HALO_UM) * $dbu)}]
-set core [$block getCoreArea]
-set tiles {}
+set reach_x 0
+set reach_y 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        lappend tiles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        set reach_x [expr {max($reach_x, int(ceil(([$box getDX] / 2.0 + $halo) / $dbu)) + 2)}]
+        set reach_y [expr {max($reach_y, int(ceil(([$box getDY] / 2.0 + $halo) / $dbu)) + 2)}]
     }
 }
-proc over_tile {tiles x0 y0 x1 y1} {
-    foreach tile $tiles {
-        lassign $tile tx0 ty0 tx1 ty1
-        if {$x0 < $tx1 && $x1 > $tx0 && $y0 < $ty1 && $y1 > $ty0} {
-            return $tile
-        }
-    }
-    return {}
-}
-set moved 0
-foreach inst [$block getInsts] {
-    if {[dict exists $old_cells [$inst getName]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set x0 [$box xMin]
-    set y0 [$box yMin]
-    set w [expr {[$box xMax] - $x0}]
-    set h [expr {[$box yMax] - $y0}]
-    set tile [over_tile $tiles $x0 $y0 [expr {$x0 + $w}] [expr {$y0 + $h}]]
-    if {$tile eq {}} {
-        continue
-    }
-    lassign $tile tx0 ty0 tx1 ty1
-    # Candidates: west, east, south and north of the tile, inside the core
-    set best {}
-    foreach cand [list [list [expr {$tx0 - $w}] $y0] [list $tx1 $y0] \
-                      [list $x0 [expr {$ty0 - $h}]] [list $x0 $ty1]] {
-        lassign $cand cx cy
-        if {$cx < [$core xMin] || $cy < [$core yMin] ||
-            $cx + $w > [$core xMax] || $cy + $h > [$core yMax]} {
-            continue
-        }
-        if {[over_tile $tiles $cx $cy [expr {$cx + $w}] [expr {$cy + $h}]] ne {}} {
-            continue
-        }
-        set dist [expr {abs($cx - $x0) + abs($cy - $y0)}]
-        if {$best eq {} || $dist < [lindex $best 0]} {
-            set best [list $dist $cx $cy]
-        }
-    }
-    if {$best eq {}} {
-        utl::error FLW 971 "ECO: no free place next to the tile for [$inst getName]."
-    }
-    $inst setLocation [lindex $best 1] [lindex $best 2]
-    incr moved
-}
-utl::info FLW 972 "ECO: $moved new cells moved off the tiles."
+
+# Repair slew and capacitance first, then setup and hold. Repair runs
+# before the incremental route starts, as in the global routing step,
+# because inside it every new repeater sends the router back to maze
+# routing. New and resized cells take estimated wires until the detailed
+# router has run. The margins follow the tile's ECO stage, where sign-off
+# read paths up to 6 ps slower than this stage's own parasitics.
+# The scan_mode port's net is constant in both modes, and repair leaves a
+# constant net alone, so the case analysis is lifted for the first repair
+unset_case_analysis [get_ports scan_mode]
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_mode]
+eco_report "after repair_design"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+eco_report "after setup repair"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_report "after hold repair"
+# Setup and hold repair can leave slew misses of their own
+repair_design -verbose
+eco_report "after the second repair_design"
 
 set resized {}
 foreach inst [$block getInsts] {
@@ -144,9 +114,16 @@ foreach inst [$block getInsts] {
         dict set resized $name 1
     }
 }
+set added [expr {[llength [$block getInsts]] - [dict size $old_cells]}]
 
 # Legalize with the untouched cells locked, so that only new and resized
 # cells move and the pins of the others keep their access
+# The routing layers and the capacity adjustment of the platform's
+# settings, which the flow's floorplan step applied
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
@@ -155,7 +132,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
+detailed_placement -max_displacement [list $reach_x $reach_y]
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -175,15 +152,43 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-utl::info FLW 973 "ECO: $rerouted nets to route again, [llength [dict keys $resized]] cells resized."
-# Global routing again for every net, by CUGR as in the flow's routing
-# step. The incremental router took over half an hour for the changed
-# nets and had not ended, because every round of its maze routing
-# crosses the edges that the other nets' guides leave over capacity.
-# Nets that keep their wires keep them in detailed routing.
+# The detailed router stops when a pin next to a new or resized cell has
+# lost every access point to its net's old wires (DRT-1231; on run 26's
+# ECO at the shift enable of a skid register, then at a FIFO flop, each
+# time after half an hour of routing). So the nets of every cell in the
+# same row within ECO_NEIGHBOUR_UM of a changed cell lose their wires
+# too, ahead of routing.
+set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * $dbu)}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name] && ![dict exists $resized $name]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach item [dict get $rows [$box yMin]] {
+        lassign $item x0 x1 other
+        if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach || $other eq $inst} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr neighbours
+            }
+        }
+    }
+}
+utl::info FLW 973 "ECO: $rerouted nets to route again, $added cells added, [dict size $resized] cells resized; $neighbours nets of their neighbours lose their wires too."
+global_route -end_incremental -allow_congestion {*}$::env(ECO_INCREMENTAL_ARGS)
 write_db $::env(ECO_PLACED)
-pin_access
-global_route -use_cugr -allow_congestion -verbose
+
 # The detailed router can stop on a pin without an access point
 # (DRT-1231), on a cell next to the changes. Its nets lose their wires too
 # and the router runs again, at most five times.
@@ -207,7 +212,6 @@ while 1 {
             set inst_name [string map {"\\" ""} $inst_name]
             set inst [$block findInst $inst_name]
         }
-        set name $pin
         if {$inst eq "NULL"} {
             utl::error FLW 975 "ECO: no instance $inst_name for the pin without access."
         }
@@ -219,7 +223,7 @@ while 1 {
                 incr cleared
             }
         }
-        utl::info FLW 976 "ECO: $name had no access point; $cleared nets of [$inst getName] to route again."
+        utl::info FLW 976 "ECO: $pin had no access point; $cleared nets of [$inst getName] to route again."
     }
 }
 
@@ -232,4 +236,9 @@ check_placement
 # then judge the result with the parasitics of the new wires
 write_db $::env(ECO_OUTPUT)
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+eco_report "after routing, with the tiles' uncertainty"
+unset_clock_uncertainty -setup [get_pins -hierarchical tiles*/core_clk]
 eco_report "after routing"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -violators

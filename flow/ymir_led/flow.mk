@@ -44,7 +44,7 @@ TOP_PLACE_INPUTS = $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/register_array.tcl $(TOP_
 	$(TOP_FLOW)/scan_stitch.tcl \
 	$(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/place_finish.tcl
 TOP_CTS_INPUTS = $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_report.tcl \
-	$(TOP_FLOW)/clock_balance.tcl \
+	$(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/leaf_moves.tcl $(TOP_FLOW)/chain_ends.tcl \
 	$(TOP_FLOW)/post_cts.tcl $(TOP_ROOT)/constraints/ymir_led.sdc \
 	$(TOP_ROOT)/flow/ymir_tile/scan_restitch.tcl
 TOP_GRT_INPUTS = $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/route_setup.tcl \
@@ -136,13 +136,19 @@ top-final: top-route tile-abstract
 # read the finished top of top-final.
 TOP_ECO_INPUTS = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/setrc.tcl $(TOP_ROOT)/constraints/ymir_led.sdc
 TOP_ECO_ROUTE_ROUNDS := 20
+TOP_ECO_SETUP_MARGIN := 15
+TOP_ECO_HOLD_MARGIN := 8
+# The SDC's 33 ps and 55 ps for the tile view's input slew (eco.tcl)
+TOP_ECO_TILE_SETUP_UNCERTAINTY := 88
+# Cells this near a changed cell in its row have their nets routed again
+TOP_ECO_NEIGHBOUR_UM := 1.0
 TOP_FINAL_ORFS = $(TOP_ORFS) YMIR_TILE_VIEWS=$(TOP_FINAL_VIEWS) NUM_CORES=$(TOP_ROUTE_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 top_print = $$($(TOP_FINAL_ORFS) print-$(1) | sed -n "s/^$(1): //p")
 
 .PHONY: top-eco
 
 top-eco: top-final
-	@hash=$$( { cat $(TOP_WORK)/stamps/final.sha $(TOP_ECO_INPUTS); echo '$(TOP_ECO_ROUTE_ROUNDS) $(TOP_ROUTE_CORES)'; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(TOP_WORK)/stamps/final.sha $(TOP_ECO_INPUTS); echo '$(TOP_ECO_ROUTE_ROUNDS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_TILE_SETUP_UNCERTAINTY) $(TOP_ECO_NEIGHBOUR_UM) $(TOP_ROUTE_CORES)'; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(TOP_WORK)/eco.odb ] && [ "$$hash" = "$$(cat $(TOP_WORK)/stamps/eco.sha 2>/dev/null)" ]; then \
 		echo "top-eco: inputs unchanged, keeping eco.odb"; \
 	else \
@@ -157,7 +163,9 @@ top-eco: top-final
 			YMIR_HALO_UM=$(call top_print,YMIR_HALO_UM) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 			ECO_INPUT=$(TOP_WORK)/final.odb ECO_SPEF=$(TOP_WORK)/final.spef \
 			ECO_PLACED=$(TOP_WORK)/eco_placed.odb ECO_OUTPUT=$(TOP_RESULTS)/6_1_fill.odb \
-			ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUTE_ROUNDS) \
+			ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUTE_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+			ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_INCREMENTAL_ARGS=-resistance_aware \
+			ECO_TILE_SETUP_UNCERTAINTY=$(TOP_ECO_TILE_SETUP_UNCERTAINTY) ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) \
 			openroad -no_init -threads $(TOP_ROUTE_CORES) -exit $(TOP_FLOW)/eco.tcl \
 			> $(TOP_WORK)/eco.log 2>&1 && \
 		$(TOP_FINAL_ORFS) do-6_report do-gds > $(TOP_WORK)/eco_finish.log 2>&1 && \

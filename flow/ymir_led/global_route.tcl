@@ -88,8 +88,14 @@ foreach inst [$block getInsts] {
 # crossed the register region unbuffered (2.17 ns at scan inputs). The
 # resizer stops with ORD-2033 when it runs in the tree's own session after
 # the chains are ordered, so it runs here, on the saved database.
+# Both modes hold the scan_mode port constant by case analysis, and
+# repair leaves a constant net alone: in run 26 its 205 um net to the two
+# reset synchronizers' bypass had no buffer, and sign-off read 942.1 ps of
+# slew at SS against 320. The case analysis is lifted for this repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement -max_displacement [list $reach_x $reach_y]
 check_placement -verbose
 

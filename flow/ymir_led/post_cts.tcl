@@ -3,6 +3,8 @@
 # Balance the branches of the core_clk tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(YMIR_FLOW_DIR)/leaf_moves.tcl
+estimate_parasitics -placement
 source $::env(YMIR_FLOW_DIR)/clock_balance.tcl
 detailed_placement
 
@@ -18,6 +20,7 @@ source $::env(YMIR_FLOW_DIR)/clock_report.tcl
 
 # Order the core chains by clock leaf, as in the tile
 source $::env(YMIR_FLOW_DIR)/../ymir_tile/scan_restitch.tcl
+source $::env(YMIR_FLOW_DIR)/chain_ends.tcl
 # The chain-end buffers that the script adds take the grid's supply
 # connections here; in run 26 three of them had their supply pins on no
 # net, and sign-off's drop analysis could not count their current.
