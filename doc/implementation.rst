@@ -555,7 +555,14 @@ tree is therefore built in three steps.
    mean insertion delay from its slow view. Each branch that ends early
    gets whole delay buffers at its head, in two passes against the latest
    branch. ``clock_report.tcl`` then prints the arrivals at the registers,
-   at the port registers and at the tiles' clock pins.
+   at the port registers and at the tiles' clock pins. Ahead of the
+   balance, ``leaf_moves.tcl`` moves each buffer that the tree builder
+   added and that drives only registers to the middle of its registers
+   when it lies more than ``YMIR_LEAF_REACH_UM`` (20 um) outside their
+   box. In run 26 the leaf of the bridge's request synchronizer and nine
+   read-data registers, in the channel between ``tiles[6]`` and
+   ``tiles[8]``, was driven from the spine 81 um away, and sign-off read
+   70.7 ps of clock-pin slew at TT at its 10 registers against 60.
 
 Constraints
 ~~~~~~~~~~~
@@ -593,7 +600,14 @@ same drive and Vt, with SE on ``scan_en``. The stages of the reset and APB
 synchronizers stay plain flip-flops, so that no chain passes through a
 crossing, and the reset synchronizers have asynchronous resets that no scan
 flip-flop has. After global placement the top's flip-flops are stitched by
-place.
+place. After the tree the chains are ordered again by clock leaf, and
+``chain_ends.tcl`` then gives each chain free-running end flops: a chain
+that starts or ends on a register behind a clock gate takes, for that
+end, the free flop nearest its ``scan_in`` or ``scan_out`` pin. The end
+flops are port registers, and in run 26 chains 32 and 33 began and ended
+at gain words whose clocks, through the gate and its balance buffer, came
+68 ps after the mean of the port registers at SS: port skew 67.8 ps against
+55.6 and hold -17.0 ps at ``scan_in[32]``.
 
 .. list-table::
    :header-rows: 1
@@ -638,7 +652,10 @@ Global routing and its repair are a step of the project's own
 (``global_route.tcl``, ``make top-grt``). It first repairs slew and
 capacitance on the placement's estimate, since the chains ordered after
 the tree bring new shift links and the resizer cannot run in the tree's
-own session after them (ORD-2033). It then routes with FastRoute in 15
+own session after them (ORD-2033). That first repair runs with the case
+analysis on ``scan_mode`` lifted: both modes hold the port constant, and
+the resizer leaves a constant net alone, so in run 26 its 205 um net to
+the two reset synchronizers' bypass had no buffer (942.1 ps at SS). It then routes with FastRoute in 15
 rounds, may leave overflow for detailed routing (``-allow_congestion``),
 and prints a gate report from the global routes at both corners and in
 shift mode. On run 19's trial tree CUGR's guides sent the spine nets round
@@ -660,6 +677,27 @@ missing again after the incremental route, which the second round takes
 over the tiles and their halos keep repair off them. Detailed routing
 should start only when the gate shows setup within 5% of the period and
 no slew misses, which no run has yet reached.
+
+The ECO stage (``make top-eco``, ``flow/ymir_led/eco.tcl``) works on the
+finished top as the tile's does: it reads the flow's parasitics at both
+corners, repairs slew and capacitance (with the case analysis on
+``scan_mode`` lifted and the chain-end buffers free), then setup with
+``TOP_ECO_SETUP_MARGIN`` and hold with ``TOP_ECO_HOLD_MARGIN``, and
+legalizes the new and resized cells with the others locked. A swap
+between the L, R and SL flavours of a cell counts as no change, since the
+kit draws them alike but for the implant layers. The tile's timing view is
+scalar, written at the ideal input transition, while the top drives the
+tiles' pins at up to 236 ps; flat timing read run 26's worst path into a
+tile 52.4 ps worse than the view did, so paths captured at a tile are
+repaired with ``TOP_ECO_TILE_SETUP_UNCERTAINTY`` (88 ps: the SDC's 33 and
+55 more) at the tiles' clock pins. The changed nets are routed again
+globally by the incremental router. Routing only the changed nets stopped
+on pins without access points (DRT-1231) half an hour into the first
+round, twice, on run 26's top; with ``TOP_ECO_REROUTE_ALL`` every signal
+net loses its wires and is routed again on its guides, as in the routing
+step, while the clock nets keep theirs. The stage then places fill,
+connects the supplies and has the flow write the final report,
+parasitics and GDS again (``runs/27-ends.rst``).
 
 Detailed routing stops after ten rounds (``DETAILED_ROUTE_END_ITERATION``).
 In run 16 it reached 377 violations after the tenth round and 246 after

@@ -70,3 +70,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 26-layers,top,grt,-22.0,-134,10.0,339,,,,flow at d85884c; two repair rounds on the global routes (first route -111.83 ps and 353 edges); 4 slew misses; worst the release loop from a tile's flag_head; shift setup +4393.94 ps and hold +10.01 ps; 3305 hold buffers at the tree
 26-x18,top,grt,,,,,,,,run 26's tree with 50 rounds of rip-up instead of 15: stopped after 29 rounds in 50 minutes (rounds slowed from one to three minutes); no report; 5 threads
 26-layers,top,signoff,-77.9,-4771,-17.0,339,0,46310,216297.8,"routed in 7 rounds to 0 router violations; signoff run without drc and mutants: SIGNOFF FAIL, 13 passed (grid and levels failed; slack, clocks, electrical, ir, record open); TT +95.3 ps, FF +157.3 ps; hold -15.4 ps at FF; 101.07 mW; drc column: router violations"
+27-c1,top,cts,7.3,,9.9,,,,,"tree step alone on run 26's placement with leaf_moves.tcl and the first chain_ends.tcl (first and last free flop in chain order): 2 leaves moved; 3314 hold buffers; estimate read 783 ps of slew at scan_out[32]; 4 threads"
+27-c2,top,cts,7.3,,9.9,,,,,"as 27-c1 with the end flops nearest the chain's ports (the flow at 49dfa35): chain 32 from registers/cfg_valid[1] to bitstream/beat_valid[6], chain 33 from releaser/release_gain[8] to [10]; 164 s; 4 threads"
+27-ends,top,grt,-26.8,-42,10.1,,,,,"flow at 49dfa35 from run 26's placement; two repair rounds (first route -129.23 ps, 351 edges, 300 slew misses); 2 slew misses; worst the return crossbar into tiles[0] (236.1 ps slew at the tile pin); shift setup +4395.02 ps, hold +2.30 ps"
+27-ends,top,drt,,,,,0,,,"39802, 11439, 9468, 536, 27, 5, 4, 4, 0 violations in rounds 0 to 8; 4061 s with fill at 10 threads"

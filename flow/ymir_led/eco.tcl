@@ -55,11 +55,18 @@ report_check_types -max_slew -max_capacitance -violators
 remove_fillers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# A cell's footprint: its master without the threshold-voltage flavour.
+# The kit draws the L, R and SL flavours of a cell alike, so a swap between
+# them changes no pin or wire and needs no routing.
+proc footprint {inst} {
+    regsub {_(L|R|SL)$} [[$inst getMaster] getName] "" name
+    return $name
+}
 proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[footprint $inst]"
     }
     return [lsort $pins]
 }
@@ -71,7 +78,7 @@ foreach net [$block getNets] {
 }
 set old_cells {}
 foreach inst [$block getInsts] {
-    dict set old_cells [$inst getName] [[$inst getMaster] getName]
+    dict set old_cells [$inst getName] [footprint $inst]
 }
 
 # Keep repair off the tiles and their halos, as the global routing step
@@ -94,10 +101,23 @@ foreach inst [$block getInsts] {
 # router has run. The margins follow the tile's ECO stage, where sign-off
 # read paths up to 6 ps slower than this stage's own parasitics.
 # The scan_mode port's net is constant in both modes, and repair leaves a
-# constant net alone, so the case analysis is lifted for the first repair
+# constant net alone, so the case analysis is lifted for the first repair.
+# The chain-end buffers that the chain order puts before each scan_out port
+# are kept from repair in the flow; here they may be sized and their port
+# nets buffered (run 27 before the ECO: 517.4 ps of slew at scan_out[32]).
+set chain_end_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match scan_out_buffer_*_end [$inst getName]] && [$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend chain_end_buffers $inst
+    }
+}
 unset_case_analysis [get_ports scan_mode]
 repair_design -verbose
 set_case_analysis 0 [get_ports scan_mode]
+foreach inst $chain_end_buffers {
+    $inst setDoNotTouch 1
+}
 eco_report "after repair_design"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 eco_report "after setup repair"
@@ -110,7 +130,7 @@ eco_report "after the second repair_design"
 set resized {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $old_cells $name] && [dict get $old_cells $name] ne [[$inst getMaster] getName]} {
+    if {[dict exists $old_cells $name] && [dict get $old_cells $name] ne [footprint $inst]} {
         dict set resized $name 1
     }
 }
@@ -152,12 +172,26 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-# The detailed router stops when a pin next to a new or resized cell has
-# lost every access point to its net's old wires (DRT-1231; on run 26's
-# ECO at the shift enable of a skid register, then at a FIFO flop, each
-# time after half an hour of routing). So the nets of every cell in the
-# same row within ECO_NEIGHBOUR_UM of a changed cell lose their wires
-# too, ahead of routing.
+# The detailed router stops when a pin has lost every access point to its
+# net's old wires (DRT-1231). On run 26's finished top (side runs 26-e1 and
+# 26-e2) it stopped so at the shift enable of a skid register, then of a
+# FIFO flop, each time half an hour into its first round, and the next
+# attempt began from the last one's violations (28,611 at half of the
+# first round, against 13,760). With ECO_REROUTE_ALL set, every signal
+# net loses its wires and is routed again on its guides, as in the flow's
+# routing step, which converges on them; the clock nets keep theirs.
+# Otherwise the nets of every cell in the same row within ECO_NEIGHBOUR_UM
+# of a changed cell lose their wires, ahead of routing.
+if {$::env(ECO_REROUTE_ALL)} {
+    set all 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr all
+        }
+    }
+    utl::info FLW 977 "ECO: every signal net routed again, $all nets lose their wires."
+}
 set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * $dbu)}]
 set rows [dict create]
 foreach inst [$block getInsts] {
@@ -227,9 +261,18 @@ while 1 {
     }
 }
 
-# Fill and supply connections as the flow's last steps made them
+# Fill and supply connections as the flow's last steps made them.
+# global_connect skips a don't-touch cell (ODB-0383), so the chain-end
+# buffers, which the tree step adds after the grid and keeps from repair,
+# had their supply pins on no net in runs 26 and 27; they are freed for it.
 filler_placement $::env(TOP_FILL_CELLS)
+foreach inst $chain_end_buffers {
+    $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $chain_end_buffers {
+    $inst setDoNotTouch 1
+}
 check_placement
 
 # Write the database before extraction, which drops the router's patches,

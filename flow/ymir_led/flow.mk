@@ -142,13 +142,15 @@ TOP_ECO_HOLD_MARGIN := 8
 TOP_ECO_TILE_SETUP_UNCERTAINTY := 88
 # Cells this near a changed cell in its row have their nets routed again
 TOP_ECO_NEIGHBOUR_UM := 1.0
+# Every signal net is routed again on its guides (eco.tcl)
+TOP_ECO_REROUTE_ALL := 1
 TOP_FINAL_ORFS = $(TOP_ORFS) YMIR_TILE_VIEWS=$(TOP_FINAL_VIEWS) NUM_CORES=$(TOP_ROUTE_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 top_print = $$($(TOP_FINAL_ORFS) print-$(1) | sed -n "s/^$(1): //p")
 
 .PHONY: top-eco
 
 top-eco: top-final
-	@hash=$$( { cat $(TOP_WORK)/stamps/final.sha $(TOP_ECO_INPUTS); echo '$(TOP_ECO_ROUTE_ROUNDS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_TILE_SETUP_UNCERTAINTY) $(TOP_ECO_NEIGHBOUR_UM) $(TOP_ROUTE_CORES)'; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(TOP_WORK)/stamps/final.sha $(TOP_ECO_INPUTS); echo '$(TOP_ECO_ROUTE_ROUNDS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_TILE_SETUP_UNCERTAINTY) $(TOP_ECO_NEIGHBOUR_UM) $(TOP_ECO_REROUTE_ALL) $(TOP_ROUTE_CORES)'; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(TOP_WORK)/eco.odb ] && [ "$$hash" = "$$(cat $(TOP_WORK)/stamps/eco.sha 2>/dev/null)" ]; then \
 		echo "top-eco: inputs unchanged, keeping eco.odb"; \
 	else \
@@ -166,6 +168,7 @@ top-eco: top-final
 			ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUTE_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 			ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_INCREMENTAL_ARGS=-resistance_aware \
 			ECO_TILE_SETUP_UNCERTAINTY=$(TOP_ECO_TILE_SETUP_UNCERTAINTY) ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) \
+			ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) \
 			openroad -no_init -threads $(TOP_ROUTE_CORES) -exit $(TOP_FLOW)/eco.tcl \
 			> $(TOP_WORK)/eco.log 2>&1 && \
 		$(TOP_FINAL_ORFS) do-6_report do-gds > $(TOP_WORK)/eco_finish.log 2>&1 && \

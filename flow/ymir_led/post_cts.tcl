@@ -24,7 +24,20 @@ source $::env(YMIR_FLOW_DIR)/chain_ends.tcl
 # The chain-end buffers that the script adds take the grid's supply
 # connections here; in run 26 three of them had their supply pins on no
 # net, and sign-off's drop analysis could not count their current.
+# global_connect skips a don't-touch cell (ODB-0383), and the chain order
+# keeps these buffers from repair, so they are freed for it; in run 27 a
+# plain global_connect here left them unconnected.
+set chain_end_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_out_buffer_*_end [$inst getName]] && [$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend chain_end_buffers $inst
+    }
+}
 global_connect
+foreach inst $chain_end_buffers {
+    $inst setDoNotTouch 1
+}
 estimate_parasitics -placement
 
 # Keep hold buffers off the trunk of lat_ready, the port and its input
