@@ -127,7 +127,7 @@ xcheck:
 # Shift a pattern through every chain of both levels
 .PHONY: scan-shift scan-shift-test flat
 
-scan-shift: tile-eco top-final
+scan-shift: tile-eco top-eco
 	scripts/scan_shift.sh tile $(BUILD)/ymir_tile/eco.odb
 	scripts/scan_shift.sh top $(TOP_RESULTS)/6_final.odb $(BUILD)/ymir_tile/eco.odb
 
@@ -140,8 +140,9 @@ flat:
 	FLAT_SUMMARY=$(BUILD)/flat/summary.rst scripts/flat_timing.sh
 
 # Every level from RTL to GDS, then sign-off and the own checks. The tile's
-# run must come first, because the top's run judges it.
-signoff: tile-abstract top-final
+# run must come first, because the top's run judges it. The top is judged
+# after its ECO stage, which writes the flow's final results again.
+signoff: tile-abstract top-eco
 	-$(SIGNOFF) run signoff/ymir_tile.toml -j 8
 	-$(SIGNOFF) run signoff/ymir_led.toml -j 8
 	$(MAKE) --no-print-directory xcheck targets targets-test scan-shift scan-shift-test flat
@@ -154,7 +155,7 @@ TARGETS_RUN = openroad -no_init -no_splash -exit -threads 1
 
 .PHONY: targets targets-test
 
-targets: tile-eco top-final
+targets: tile-eco top-eco
 	@status=0; \
 	TARGETS_LEVEL=tile TARGETS_DB=$(TARGETS_TILE_DB) $(TARGETS_RUN) scripts/check_targets.tcl || status=1; \
 	TARGETS_LEVEL=top TARGETS_DB=$(TARGETS_TOP_DB) TARGETS_TILE_DB=$(TARGETS_TILE_DB) \

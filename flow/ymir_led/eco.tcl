@@ -94,10 +94,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair slew and capacitance first, then setup and hold. Repair runs
-# before the incremental route starts, as in the global routing step,
-# because inside it every new repeater sends the router back to maze
-# routing. New and resized cells take estimated wires until the detailed
+# Repair slew and capacitance first, then setup and hold. New and resized
+# cells take estimated wires until the detailed
 # router has run. The margins follow the tile's ECO stage, where sign-off
 # read paths up to 6 ps slower than this stage's own parasitics.
 # The scan_mode port's net is constant in both modes, and repair leaves a
@@ -105,6 +103,16 @@ foreach inst [$block getInsts] {
 # The chain-end buffers that the chain order puts before each scan_out port
 # are kept from repair in the flow; here they may be sized and their port
 # nets buffered (run 27 before the ECO: 517.4 ps of slew at scan_out[32]).
+# The incremental router starts ahead of repair, as in the tile's ECO
+# stage, so that it gives guides to the nets that repair makes. Started
+# after repair (run 27's first ECO), it left 46 new nets of hold buffers
+# and clones without guides, and the detailed router without wires (LVS
+# opens). The routing layers and the capacity adjustment are the
+# platform's settings, which the flow's floorplan step applied.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
 set chain_end_buffers {}
 foreach inst [$block getInsts] {
     if {[string match scan_out_buffer_*_end [$inst getName]] && [$inst isDoNotTouch]} {
@@ -138,12 +146,6 @@ set added [expr {[llength [$block getInsts]] - [dict size $old_cells]}]
 
 # Legalize with the untouched cells locked, so that only new and resized
 # cells move and the pins of the others keep their access
-# The routing layers and the capacity adjustment of the platform's
-# settings, which the flow's floorplan step applied
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&

@@ -128,12 +128,12 @@ top-final: top-route tile-abstract
 	fi
 
 # Repair slew, capacitance, setup and hold on the routed top, route the
-# changed nets again, then let the flow write the final report, netlist,
-# parasitics and GDS again. The stage reads the finished top's copy
-# (final.odb and final.spef), because it overwrites the flow's results.
-# Its detailed routing does not converge yet (74,025 violations after
-# three rounds in run 18), so make signoff, scan-shift and targets still
-# read the finished top of top-final.
+# signal nets again on their guides, then let the flow write the final
+# report, netlist, parasitics and GDS again. The stage reads the finished
+# top's copy (final.odb and final.spef), because it overwrites the flow's
+# results. On run 27 its routing reached 0 violations in ten rounds
+# (4,078 s at 10 threads), so make signoff, scan-shift, targets and views
+# read its result.
 TOP_ECO_INPUTS = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/setrc.tcl $(TOP_ROOT)/constraints/ymir_led.sdc
 TOP_ECO_ROUTE_ROUNDS := 20
 TOP_ECO_SETUP_MARGIN := 15

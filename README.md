@@ -55,9 +55,19 @@ router violations after 7 rounds. Run 26's `signoff run` (every check
 but DRC, run apart, and mutants) gave SIGNOFF FAIL with 13 checks passed:
 setup -77.9 ps at SS, hold -15.4 ps at FF, 4 slew pins, clock-pin slew
 70.7 ps at 10 pins, and three chain-end buffers with their supply pins on
-no net (grid and IR; fixed in the flow, not rebuilt). Routing, LVS,
-structure, equivalence, the RTL comparison, gate simulation, power and
-macros pass. Run 26's finished top is the best routed database.
+no net (grid and IR). Routing, LVS, structure, equivalence, the RTL
+comparison, gate simulation, power and macros passed.
+Run 27 rebuilds the top from run 26's placement with each leaf buffer of
+the tree moved to its registers, free-running flops at the ends of the
+core scan chains, the `scan_mode` net repaired, and the ECO stage on the
+routed top, which now routes every signal net again on its guides
+(`runs/27-ends.rst`). Before the ECO, sign-off passed clocks (clock-pin
+slew 46.2 ps at TT, port skew 47.4 ps at SS) and routing; setup missed
+by 107.1 ps at SS on the gain lookup and hold by 5.2 ps at FF, and two pins
+broke the slew limit. The first ECO met setup (+15.1 ps at SS) but left 45
+new nets unrouted, so its sign-off failed LVS and parasitics; the ECO stage
+was corrected and run again (`runs/27-ends.rst`). Run 27's finished top
+before the ECO is the best routed database whose routing has passed.
 The open items stand below and, row by row, in `signoff/pending`.
 
 ## Targets and results
@@ -77,15 +87,15 @@ The open items stand below and, row by row, in `signoff/pending`.
 | tile static IR drop | 1% (the tile's share of 3%) | 0.20% (1.40 mV) at 5.788 mW (run 19) | `runs/19-closure.rst` |
 | tile utilization | 60%, within one point | 60.6% routed (run 19), with chains ordered by clock leaf | `scripts/check_targets.tcl` |
 | tile die area | at most 9,750 um2 | 9,369.4 um2, 68.58 x 136.62 um (run 19) | `signoff run`, goals |
-| SLVT share | at most 35% a level | tile 18.2% (run 19), top 12.2% routed (run 26, d85884c) | `scripts/check_targets.tcl` |
+| SLVT share | at most 35% a level | tile 18.2% (run 19), top 13.5% after run 27's ECO | `scripts/check_targets.tcl` |
 | outline | 2:1, plain channels at most 12 um, die at most 221,000 um2 | 657.72 x 328.86 um (2.000, 216,297.8 um2), spine 53.46 um, widest channel 11.92 um, routed (run 26, d85884c) | `scripts/check_targets.tcl` on the routed top |
-| top setup and hold after routing, SS and FF | 0 | setup -77.9 ps at SS (196 endpoints, beat broadcast), +95.3 ps at TT, +157.3 ps at FF; hold -17.0 ps at SS, -15.4 ps at FF (13 endpoints, `scan_in[32]` into a gain word's shift input); shift setup +4.45 ns (not met; run 26, d85884c; run 19: -361.7 ps) | `runs/26-layers.rst` |
-| top slew, clock-pin slew | Liberty's limit, 60 ps | 4 pins over on the `scan_mode` net, worst 942.1 ps; clock pins 70.7 ps at TT at 10 pins; port skew 67.8 ps at SS against 55.6 (not met; run 26) | `runs/26-layers.rst` |
-| top DRC, LVS, routing | clean | 0 router violations after 7 rounds, LVS clean, DRC clean on the deck's 436 of 2,178 windows, stock rules aside (run 26; run 19: 76 markers) | `runs/26-layers.rst` |
-| top equivalence, gate simulation, structure | clean | pass (run 26); the grid check fails on three chain-end buffers whose supply pins are on no net (fixed in the flow, not rebuilt) | `runs/26-layers.rst` |
-| top static IR drop | 2% | not measured in run 26: the drop analysis cannot count the three chain-end buffers; run 17: 0.74% (5.18 mV) | `runs/26-layers.rst`, `runs/17-top-signoff.rst` |
+| top setup and hold after routing, SS and FF | 0 | run 27 before the ECO: setup -107.1 ps at SS (202 endpoints, gain lookup), hold -5.2 ps at FF (28 endpoints); after the first ECO, with 45 nets unrouted: setup +15.1 ps at SS, +129.8 ps at TT, +186.7 ps at FF, hold -1.8 ps at FF (12 endpoints from `par_valid`) (not met; run 27, 49dfa35; run 26: -77.9 ps) | `runs/27-ends.rst` |
+| top slew, clock-pin slew | Liberty's limit, 60 ps | slew 1 pin over, `scan_out[32]` at 531.6 ps (not met); clock pins 46.2 ps at TT, port skew 47.4 ps at SS against 55.6 (met; run 27) | `runs/27-ends.rst` |
+| top DRC, LVS, routing | clean | run 27 before the ECO: 0 router violations after 8 rounds, routing and LVS pass; DRC not run on run 27; run 26: DRC clean on the deck's 436 of 2,178 windows, stock rules aside | `runs/27-ends.rst`, `runs/26-layers.rst` |
+| top equivalence, gate simulation, structure | clean | pass (run 27); the grid check passes after the ECO, which connects the chain-end buffers' supply pins | `runs/27-ends.rst` |
+| top static IR drop | 2% | 0.67% on VDD (4.68 mV), 0.65% on VSS, after run 27's first ECO; run 17: 0.74% | `runs/27-ends.rst` |
 | power, sustained workload | | 101.07 mW, 92.61 mW of it in the tiles (run 26); tile alone 5.788 mW (run 19) | `runs/26-layers.rst` |
-| scan shift | every chain | top 35 of 35 chains, 82,173 scan flops (run 26); tile 2 of 2 chains (run 19) | `scripts/scan_shift.sh`, `runs/26-layers.rst` |
+| scan shift | every chain | top 35 of 35 chains, 82,173 scan flops, with chains 32 and 33 on their new end flops (run 27, before and after the ECO); tile 2 of 2 chains (run 19) | `scripts/scan_shift.sh`, `runs/27-ends.rst` |
 | flat timing across both levels | 0 | func setup -130.3 ps at SS (334 endpoints, 264 across the tile boundary), hold -15.0 ps at SS and -6.8 ps at FF (not met; run 26 on the run 19 tile; run 17: -1887.8 ps) | `runs/26-layers.rst` |
 
 NUM_CLASSES is 6, the value in the accepted range of 6 to 10 that comes
@@ -94,25 +104,27 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
 
 ## Open items
 
-- Top: sign-off. Run 26 failed grid and levels, with slack, clocks,
-  electrical, IR and record open and DRC run apart
-  (`runs/26-layers.rst`). Levels failed because the tile's own sign-off
-  run predated the top's RTL of a786e95; the tile's run, repeated on the
-  current RTL, passed again (28 checks), and levels then passed in a run
-  of its own.
-- Top: chain ends. The three buffers that the chain order adds at the
-  ends of chains 32 to 34 have their supply pins on no net in run 26 (grid
-  and IR). The flow connects them since b6a3339; the top has not been
-  rebuilt with it.
-- Top: setup and hold after routing. Run 26 misses setup by 77.9 ps at SS
-  on the beat broadcast to the east tiles (196 endpoints), 56 ps worse
-  than its global routes read, and hold by 15.4 ps at FF from
-  `scan_in[32]`; 4 slew pins on the constant `scan_mode` net.
-- Top: clock. ICGx3 gates without a tree raised the clock-pin slew at the
-  gain registers to 327.1 ps in run 19. Run 20 places each word's flops in
-  one row beside its gate: 33.9 ps after the tree on estimated wires,
-  against 147.5 ps by the same script on run 19's finished top. Not yet
-  measured by sign-off on routed wires.
+- Top: sign-off. Run 27 before the ECO passed clocks, routing, LVS,
+  structure, equivalence, crossings, placement, parasitics, corners and
+  macros, and failed slack, electrical and grid (partial run). After the
+  first ECO, grid, IR, power, gate simulation, the RTL comparison and
+  clocks passed, and LVS and parasitics failed on 45 unrouted nets
+  (`runs/27-ends.rst`). DRC was not run on run 27.
+- Top: chain ends. Chain 32's tail flop, chosen as the free-running flop
+  of the chain nearest `scan_out[32]`, stands about 345 um from that pin,
+  and the chain-end buffer there drives the whole wire: 531.6 ps of slew
+  at the port at SS, which the ECO's `repair_design` did not take (run
+  27). The supply pins of the chain-end buffers are connected since run
+  27's ECO (grid and IR pass).
+- Top: setup and hold after routing. Run 27 before the ECO: setup
+  -107.1 ps at SS (202 endpoints, the gain lookup from rank into
+  `registers/gain_value`), hold -5.2 ps at FF (28 shift endpoints in the
+  release table). After the first ECO (45 nets unrouted): setup +15.1 ps
+  at SS, hold -1.8 ps at FF at 12 endpoints from `par_valid`.
+- Top: clock. Closed in run 27: clock-pin slew 46.2 ps at TT at every
+  register (run 19: 327.1 ps at the gain registers, run 26: 70.7 ps at a
+  bridge leaf driven from 81 um away) and port skew 47.4 ps at SS
+  (`runs/27-ends.rst`).
 - Top: register region. Its own wiring (221,011 um of half-perimeter in
   about 100 x 45 um) needed more tracks than a 45 um spine gives: 1,100 to
   2,900 gcell edges over capacity wherever the region stood in run 20.
@@ -172,12 +184,20 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
   24 met hold at global routing (+5.13 ps), run 25 read -11.32 ps
   (`runs/22-cross-die.rst`), run 26 +10.01 ps after repair
   (`runs/26-layers.rst`).
-- Top: the ECO stage (`make top-eco`) is not in `make signoff`, because
-  its detailed routing of the changed nets did not converge in run 18.
+- Top: the ECO stage (`make top-eco`) routes every signal net again on
+  its guides (about an hour at 10 threads on run 27); routing only the
+  changed nets stopped on pins without access points (DRT-1231) on run
+  26's top. It is part of `make signoff` since run 27.
+- Top: tile pins. The tile's timing view is scalar, written at the ideal
+  input transition, while the top drives 1,878 of the tiles' 3,408 input
+  pins at over 100 ps (run 26). Flat timing read run 26's worst path into
+  a tile 52.4 ps worse than the view; the ECO repairs paths into the tiles
+  with 55 ps more setup uncertainty, a margin of the flow only. A slew
+  limit at the tiles' inputs, in the view, is not yet set.
 - Top: flat timing of run 26 with run 19's tile: setup -130.3 ps at SS
   (264 of 334 failing endpoints across the tile boundary), hold -15.0 ps
-  at SS and -6.8 ps at FF (`runs/26-layers.rst`); run 17 measured
-  -1887.8 ps.
+  at SS and -6.8 ps at FF (`runs/26-layers.rst`); run 27's first ECO could
+  not be timed flat, since 45 of its nets had no parasitics.
 - The tile and the top's own logic are over their planned cell counts,
   though under their ceilings. The top's synthesis gives 36,642 cells
   against 24,208 in the trial synthesis, mostly buffers (7,378) and faster
@@ -237,7 +257,8 @@ runs the top's floorplan and scan check on that floorplan, which must pass,
 and on broken copies of it, which must fail for their own reasons.
 
 `make signoff` builds both levels from a clean checkout (the top on the
-routed tile's views, so the tile is built first), runs `signoff run`
+routed tile's views, so the tile is built first, and the top through its
+ECO stage), runs `signoff run`
 on the tile and then on the top, and then the project's own checks: the
 four-state reset simulation (`make xcheck`), the SLVT, utilization, outline
 and channel check (`make targets`, with its failing cases in `make
