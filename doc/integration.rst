@@ -375,10 +375,10 @@ Open items
 ----------
 
 The block is not signed off. The tile passed sign-off in run 19. The top
-failed it in run 26, with 13 checks passed (every check but DRC, run
-apart, and mutants); routing, LVS, structure, equivalence, gate
-simulation, power and macros pass. The open items are the rows of the
-sign-off pending list (``runs/26-layers.rst``).
+was rebuilt in run 27, whose routed top passed clocks, routing, LVS,
+structure, equivalence and macros before its ECO stage; after the ECO,
+grid, IR, power and gate simulation passed too. The open items are the
+rows of the sign-off pending list (``runs/27-ends.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -387,28 +387,26 @@ sign-off pending list (``runs/26-layers.rst``).
      - figure
      - run
    * - top slack
-     - setup -77.9 ps at SS (196 endpoints, 4.771 ns in all), the beat
-       broadcast from the bit stream unit to the east tiles; +95.3 ps at
-       TT and +157.3 ps at FF. Hold -17.0 ps at SS and -15.4 ps at FF
-       (13 endpoints), from ``scan_in[32]`` into a gain word's shift input
-     - run 26
-   * - top clocks
-     - port skew 67.8 ps at SS against 55.6 ps at 4 of 1,188 port
-       registers; clock-pin slew 70.7 ps at TT against 60 ps at 10 pins
-     - run 26
+     - before the ECO: setup -107.1 ps at SS (202 endpoints, the gain
+       lookup), hold -5.2 ps at FF (28 endpoints); after the first ECO,
+       with 45 nets unrouted: setup +15.1 ps at SS, hold -1.8 ps at FF
+       (12 endpoints from ``par_valid``)
+     - run 27
    * - top electrical
-     - slew over the limit at 4 pins on the ``scan_mode`` net into the
-       reset synchronizers' bypass, worst 942.1 ps against 320 ps
-     - run 26
-   * - top grid and static IR drop
-     - three chain-end buffers have their supply pins on no net, so the
-       drop is not measured; run 17 measured 0.74% (5.18 mV). The flow
-       connects them since b6a3339, not yet rebuilt
-     - runs 26 and 17
+     - slew over the limit at ``scan_out[32]``, 531.6 ps against 320 ps
+     - run 27
    * - flat timing across both levels
      - function setup -130.3 ps at SS (334 endpoints, 264 of them across
        the tile boundary), hold -15.0 ps at SS and -6.8 ps at FF
      - run 26
+   * - sign-off record
+     - the recorded figures are run 19's and moved with the new outline
+       and routing
+     - run 26
+
+The clock figures are met since run 27: clock-pin slew 46.2 ps at TT
+against 60 ps, port skew 47.4 ps at SS against 55.6 ps. The static drop
+is 0.67% on VDD (4.68 mV) and 0.65% on VSS after run 27's first ECO.
 
 Views
 -----
