@@ -400,8 +400,8 @@ rows of the sign-off pending list (``runs/27-ends.rst``).
        the tile boundary), hold -15.0 ps at SS and -6.8 ps at FF
      - run 26
    * - sign-off record
-     - the recorded figures are run 19's and moved with the new outline
-       and routing
+     - the recorded figures predate run 21's outline and moved with it
+       and with the new routing (die 216,297.8 um2 against 196,530)
      - run 26
 
 The clock figures are met since run 27: clock-pin slew 46.2 ps at TT
