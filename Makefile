@@ -127,7 +127,7 @@ xcheck:
 # Shift a pattern through every chain of both levels
 .PHONY: scan-shift scan-shift-test flat
 
-scan-shift: tile-eco top-eco
+scan-shift: tile-eco top-final
 	scripts/scan_shift.sh tile $(BUILD)/ymir_tile/eco.odb
 	scripts/scan_shift.sh top $(TOP_RESULTS)/6_final.odb $(BUILD)/ymir_tile/eco.odb
 
@@ -140,9 +140,11 @@ flat:
 	FLAT_SUMMARY=$(BUILD)/flat/summary.rst scripts/flat_timing.sh
 
 # Every level from RTL to GDS, then sign-off and the own checks. The tile's
-# run must come first, because the top's run judges it. The top is judged
-# after its ECO stage, which writes the flow's final results again.
-signoff: tile-abstract top-eco
+# run must come first, because the top's run judges it. The top's ECO stage
+# (top-eco) is left out: on run 27 its routing converged, but sign-off read
+# setup -281.5 ps and 63 slew misses after it, against -107.1 ps and 2
+# before (runs/27-ends.rst).
+signoff: tile-abstract top-final
 	-$(SIGNOFF) run signoff/ymir_tile.toml -j 8
 	-$(SIGNOFF) run signoff/ymir_led.toml -j 8
 	$(MAKE) --no-print-directory xcheck targets targets-test scan-shift scan-shift-test flat
@@ -155,7 +157,7 @@ TARGETS_RUN = openroad -no_init -no_splash -exit -threads 1
 
 .PHONY: targets targets-test
 
-targets: tile-eco top-eco
+targets: tile-eco top-final
 	@status=0; \
 	TARGETS_LEVEL=tile TARGETS_DB=$(TARGETS_TILE_DB) $(TARGETS_RUN) scripts/check_targets.tcl || status=1; \
 	TARGETS_LEVEL=top TARGETS_DB=$(TARGETS_TOP_DB) TARGETS_TILE_DB=$(TARGETS_TILE_DB) \

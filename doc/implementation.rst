@@ -697,7 +697,11 @@ round, twice, on run 26's top; with ``TOP_ECO_REROUTE_ALL`` every signal
 net loses its wires and is routed again on its guides, as in the routing
 step, while the clock nets keep theirs. The stage then places fill,
 connects the supplies and has the flow write the final report,
-parasitics and GDS again (``runs/27-ends.rst``).
+parasitics and GDS again. On run 27 that routing converged (0
+violations), but sign-off then read setup -281.5 ps at SS and 63 slew
+misses on the return crossbar, against -107.1 ps and 2 before the ECO,
+while the stage's own report after extraction read +15.4 ps; the stage is
+therefore not part of ``make signoff`` (``runs/27-ends.rst``).
 
 Detailed routing stops after ten rounds (``DETAILED_ROUTE_END_ITERATION``).
 In run 16 it reached 377 violations after the tenth round and 246 after

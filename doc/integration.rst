@@ -377,8 +377,11 @@ Open items
 The block is not signed off. The tile passed sign-off in run 19. The top
 was rebuilt in run 27, whose routed top passed clocks, routing, LVS,
 structure, equivalence and macros before its ECO stage; after the ECO,
-grid, IR, power and gate simulation passed too. The open items are the
-rows of the sign-off pending list (``runs/27-ends.rst``).
+grid, IR, power and gate simulation passed too, but the second ECO, with
+every net routed again, read setup -281.5 ps at SS, so the views come from
+run 27's top before the ECO, whose grid check fails on three chain-end
+buffers' supply pins. The open items are the rows of the sign-off pending
+list (``runs/27-ends.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +409,9 @@ rows of the sign-off pending list (``runs/27-ends.rst``).
 
 The clock figures are met since run 27: clock-pin slew 46.2 ps at TT
 against 60 ps, port skew 47.4 ps at SS against 55.6 ps. The static drop
-is 0.67% on VDD (4.68 mV) and 0.65% on VSS after run 27's first ECO.
+is 0.67% on VDD (4.68 mV) and 0.65% on VSS after run 27's first ECO; on
+run 27 before the ECO it is not measured, since three buffers' supply
+pins are on no net.
 
 Views
 -----

@@ -205,3 +205,33 @@ every target (SLVT 13.5% of the top's 46,438 own cells, outline
 shifted 35 of 35 chains (82,173 scan flops, 36 passed, 0 failed), as it
 did on run 27 before the ECO. Flat timing stopped on the 45 drivers
 without parasitics, as it must.
+
+Second ECO
+----------
+
+The corrected stage (incremental router ahead of repair) repaired alike
+(1,443 cells resized, 17 cloned, 91 hold buffers, 816 nets to route
+again) and routed every signal net again: 41,581, 6,685, 4,487, 443, 36,
+10, 10, 0 violations in eight rounds; 5,103 s in all with the final
+report and GDS. No signal net was left without wires. Its own report
+after extraction read setup +15.4 ps and hold +4.6 ps, the same figures as
+before routing, so that report did not see the new wires.
+
+``signoff run`` of the second ECO's result (every check but ``drc`` and
+``mutants``, ``-j 12``, stopped after 451 s once slack and electrical had
+ended): grid, parasitics, structure, equivalence, crossings, placement,
+corners, gate simulation and macros pass, but::
+
+    setup  -281.5 ps at SS, tiles[3] result_position[1] -> tiles[13] return_residual[5]
+           (76 endpoints, 5.367 ns in all)
+    hold   -2.2 ps at FF, par_valid -> parameters/occupancy[0] (24 endpoints)
+    slew   63 pins over at SS, worst crossbar/_5548_/B2 739.6 ps; scan_out[32] 522.2 ps at TT
+
+Routing every net again from the database's guides did not give back the
+flow's routes on the return crossbar: its nets came out slower and with
+slews the guides had not shown. Which guides the database holds for the
+nets that the flow's repair rounds changed was not read this run. The
+ECO stage is therefore left out of ``make signoff`` again, and run 27's
+finished top before the ECO stays the best routed database
+(``build/ymir_led`` was restored to it from its copy, ``final.odb``,
+through the flow's final report and GDS step).

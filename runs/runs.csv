@@ -74,3 +74,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 27-c2,top,cts,7.3,,9.9,,,,,"as 27-c1 with the end flops nearest the chain's ports (the flow at 49dfa35): chain 32 from registers/cfg_valid[1] to bitstream/beat_valid[6], chain 33 from releaser/release_gain[8] to [10]; 164 s; 4 threads"
 27-ends,top,grt,-26.8,-42,10.1,,,,,"flow at 49dfa35 from run 26's placement; two repair rounds (first route -129.23 ps, 351 edges, 300 slew misses); 2 slew misses; worst the return crossbar into tiles[0] (236.1 ps slew at the tile pin); shift setup +4395.02 ps, hold +2.30 ps"
 27-ends,top,drt,,,,,0,,,"39802, 11439, 9468, 536, 27, 5, 4, 4, 0 violations in rounds 0 to 8; 4061 s with fill at 10 threads"
+27-ends,top,signoff,-107.1,-4388,-5.2,,,,216297.8,"run 27 before the ECO: partial signoff run (stopped at 501 s) and --only clocks,routing: clocks PASS (clock-pin slew 46.2 ps TT, port skew 47.4 ps SS), routing and LVS pass; slew scan_out[32] 531.6 ps and one more pin; grid fails on the chain-end buffers; DRC and mutants not run"
+26-e1,top,eco,15.2,,8.0,,,,,"ECO side run on run 26's top, changed nets only: stopped twice on DRT-1231 (skid_data[110] SE, then fifo_entries[3].stored[3] SE at 70% of round 0); 4 threads"
+26-e2,top,eco,15.0,,8.0,,,,,"as 26-e1 with 88 ps setup uncertainty at the tiles' clock pins and neighbours' nets cleared: stopped on the same FIFO flop; second attempt began from 28611 violations; stopped; 4 threads"
+27-eco1,top,signoff,15.1,,-1.8,,,46438,,"first ECO (4078 s): 45 new nets without guides left unrouted; partial signoff: LVS and parasitics fail on them, grid and IR pass (0.67% VDD), setup met with those nets unannotated"
+27-eco2,top,signoff,-281.5,-5367,-2.2,,,46438,,"second ECO, incremental router ahead of repair, every signal net routed again (0 violations, 5103 s): partial signoff: setup -281.5 ps on the return crossbar, 63 slew pins (crossbar/_5548_/B2 739.6 ps); the stage's own report read +15.4 ps; left out of make signoff"

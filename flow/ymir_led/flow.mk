@@ -131,9 +131,11 @@ top-final: top-route tile-abstract
 # signal nets again on their guides, then let the flow write the final
 # report, netlist, parasitics and GDS again. The stage reads the finished
 # top's copy (final.odb and final.spef), because it overwrites the flow's
-# results. On run 27 its routing reached 0 violations in ten rounds
-# (4,078 s at 10 threads), so make signoff, scan-shift, targets and views
-# read its result.
+# results. On run 27 its routing reached 0 violations, but sign-off read
+# setup -281.5 ps at SS and 63 slew misses on the return crossbar after
+# it, against -107.1 ps and 2 before, while the stage's own report after
+# extraction still read +15.4 ps; so make signoff, scan-shift, targets and
+# views read the finished top of top-final.
 TOP_ECO_INPUTS = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/setrc.tcl $(TOP_ROOT)/constraints/ymir_led.sdc
 TOP_ECO_ROUTE_ROUNDS := 20
 TOP_ECO_SETUP_MARGIN := 15

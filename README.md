@@ -65,9 +65,11 @@ routed top, which now routes every signal net again on its guides
 slew 46.2 ps at TT, port skew 47.4 ps at SS) and routing; setup missed
 by 107.1 ps at SS on the gain lookup and hold by 5.2 ps at FF, and two pins
 broke the slew limit. The first ECO met setup (+15.1 ps at SS) but left 45
-new nets unrouted, so its sign-off failed LVS and parasitics; the ECO stage
-was corrected and run again (`runs/27-ends.rst`). Run 27's finished top
-before the ECO is the best routed database whose routing has passed.
+new nets unrouted, so its sign-off failed LVS and parasitics. The
+corrected ECO routed every net, but sign-off then read setup -281.5 ps at
+SS and 63 slew misses on the return crossbar, so the ECO stays out of
+`make signoff` (`runs/27-ends.rst`). Run 27's finished top before the ECO
+is the best routed database.
 The open items stand below and, row by row, in `signoff/pending`.
 
 ## Targets and results
@@ -92,7 +94,7 @@ The open items stand below and, row by row, in `signoff/pending`.
 | top setup and hold after routing, SS and FF | 0 | run 27 before the ECO: setup -107.1 ps at SS (202 endpoints, gain lookup), hold -5.2 ps at FF (28 endpoints); after the first ECO, with 45 nets unrouted: setup +15.1 ps at SS, +129.8 ps at TT, +186.7 ps at FF, hold -1.8 ps at FF (12 endpoints from `par_valid`) (not met; run 27, 49dfa35; run 26: -77.9 ps) | `runs/27-ends.rst` |
 | top slew, clock-pin slew | Liberty's limit, 60 ps | slew 1 pin over, `scan_out[32]` at 531.6 ps (not met); clock pins 46.2 ps at TT, port skew 47.4 ps at SS against 55.6 (met; run 27) | `runs/27-ends.rst` |
 | top DRC, LVS, routing | clean | run 27 before the ECO: 0 router violations after 8 rounds, routing and LVS pass; DRC not run on run 27; run 26: DRC clean on the deck's 436 of 2,178 windows, stock rules aside | `runs/27-ends.rst`, `runs/26-layers.rst` |
-| top equivalence, gate simulation, structure | clean | pass (run 27); the grid check passes after the ECO, which connects the chain-end buffers' supply pins | `runs/27-ends.rst` |
+| top equivalence, gate simulation, structure | clean | pass (run 27); the grid check fails on run 27 before the ECO on the three chain-end buffers' supply pins (fixed in the flow since 51d82fc, not rebuilt) and passes after the ECO, which connects them | `runs/27-ends.rst` |
 | top static IR drop | 2% | 0.67% on VDD (4.68 mV), 0.65% on VSS, after run 27's first ECO; run 17: 0.74% | `runs/27-ends.rst` |
 | power, sustained workload | | 101.07 mW, 92.61 mW of it in the tiles (run 26); tile alone 5.788 mW (run 19) | `runs/26-layers.rst` |
 | scan shift | every chain | top 35 of 35 chains, 82,173 scan flops, with chains 32 and 33 on their new end flops (run 27, before and after the ECO); tile 2 of 2 chains (run 19) | `scripts/scan_shift.sh`, `runs/27-ends.rst` |
@@ -108,19 +110,22 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
   structure, equivalence, crossings, placement, parasitics, corners and
   macros, and failed slack, electrical and grid (partial run). After the
   first ECO, grid, IR, power, gate simulation, the RTL comparison and
-  clocks passed, and LVS and parasitics failed on 45 unrouted nets
+  clocks passed, and LVS and parasitics failed on 45 unrouted nets; after
+  the second, setup (-281.5 ps) and electrical (63 pins) failed
   (`runs/27-ends.rst`). DRC was not run on run 27.
 - Top: chain ends. Chain 32's tail flop, chosen as the free-running flop
   of the chain nearest `scan_out[32]`, stands about 345 um from that pin,
   and the chain-end buffer there drives the whole wire: 531.6 ps of slew
   at the port at SS, which the ECO's `repair_design` did not take (run
-  27). The supply pins of the chain-end buffers are connected since run
-  27's ECO (grid and IR pass).
+  27). The chain-end buffers' supply pins are on no net in run 27 before
+  the ECO (grid fails); `post_cts.tcl` connects them since 51d82fc, not
+  yet rebuilt, and the ECO connected them (grid and IR passed).
 - Top: setup and hold after routing. Run 27 before the ECO: setup
   -107.1 ps at SS (202 endpoints, the gain lookup from rank into
   `registers/gain_value`), hold -5.2 ps at FF (28 shift endpoints in the
   release table). After the first ECO (45 nets unrouted): setup +15.1 ps
-  at SS, hold -1.8 ps at FF at 12 endpoints from `par_valid`.
+  at SS, hold -1.8 ps at FF at 12 endpoints from `par_valid`; after the
+  second: setup -281.5 ps at SS on the return crossbar (76 endpoints).
 - Top: clock. Closed in run 27: clock-pin slew 46.2 ps at TT at every
   register (run 19: 327.1 ps at the gain registers, run 26: 70.7 ps at a
   bridge leaf driven from 81 um away) and port skew 47.4 ps at SS
@@ -185,9 +190,12 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
   (`runs/22-cross-die.rst`), run 26 +10.01 ps after repair
   (`runs/26-layers.rst`).
 - Top: the ECO stage (`make top-eco`) routes every signal net again on
-  its guides (about an hour at 10 threads on run 27); routing only the
+  its guides (about 85 minutes at 10 threads on run 27); routing only the
   changed nets stopped on pins without access points (DRT-1231) on run
-  26's top. It is part of `make signoff` since run 27.
+  26's top. Routed so, run 27's top read setup -281.5 ps and 63 slew
+  misses on the return crossbar in sign-off, while the stage's own report
+  after extraction, which did not see the new wires, read +15.4 ps. It is
+  not part of `make signoff`.
 - Top: tile pins. The tile's timing view is scalar, written at the ideal
   input transition, while the top drives 1,878 of the tiles' 3,408 input
   pins at over 100 ps (run 26). Flat timing read run 26's worst path into
@@ -257,8 +265,7 @@ runs the top's floorplan and scan check on that floorplan, which must pass,
 and on broken copies of it, which must fail for their own reasons.
 
 `make signoff` builds both levels from a clean checkout (the top on the
-routed tile's views, so the tile is built first, and the top through its
-ECO stage), runs `signoff run`
+routed tile's views, so the tile is built first), runs `signoff run`
 on the tile and then on the top, and then the project's own checks: the
 four-state reset simulation (`make xcheck`), the SLVT, utilization, outline
 and channel check (`make targets`, with its failing cases in `make
