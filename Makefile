@@ -145,8 +145,8 @@ flat:
 # setup -281.5 ps and 63 slew misses after it, against -107.1 ps and 2
 # before (runs/27-ends.rst).
 signoff: tile-abstract top-final
-	-$(SIGNOFF) run signoff/ymir_tile.toml -j 8
-	-$(SIGNOFF) run signoff/ymir_led.toml -j 8
+	-$(SIGNOFF) run signoff/ymir_tile.toml -j 12
+	-$(SIGNOFF) run signoff/ymir_led.toml -j 12
 	$(MAKE) --no-print-directory xcheck targets targets-test scan-shift scan-shift-test flat
 
 # Own checks of the layout targets that sign-off does not measure
