@@ -92,6 +92,10 @@ export YMIR_BALANCE_BUFFER_PS = 26
 # A leaf buffer further than this outside its registers' box moves to them
 # (leaf_moves.tcl)
 export YMIR_LEAF_REACH_UM = 20
+# A scan_out port net longer than this gets repeaters (port_repeaters.tcl):
+# in run 27, 247 um read 125.5 ps of slew at SS when routed, 346 um 531.6 ps
+export YMIR_SCAN_OUT_REACH_UM = 200
+export YMIR_SCAN_OUT_REPEATER = BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(YMIR_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -280,7 +280,15 @@ check_placement
 # Write the database before extraction, which drops the router's patches,
 # then judge the result with the parasitics of the new wires
 write_db $::env(ECO_OUTPUT)
+# Extraction keeps its result to itself; timing reads the new wires only
+# from a parasitics file. Without this, the report after routing in run 27's
+# second ECO read the pre-route estimate (+15.4 ps) where sign-off read
+# -281.5 ps.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set eco_spef "[file rootname $::env(ECO_OUTPUT)].spef"
+write_spef $eco_spef
+read_spef -corner slow $eco_spef
+read_spef -corner fast $eco_spef
 eco_report "after routing, with the tiles' uncertainty"
 unset_clock_uncertainty -setup [get_pins -hierarchical tiles*/core_clk]
 eco_report "after routing"

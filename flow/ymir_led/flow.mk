@@ -44,7 +44,7 @@ TOP_PLACE_INPUTS = $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/register_array.tcl $(TOP_
 	$(TOP_FLOW)/scan_stitch.tcl \
 	$(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/place_finish.tcl
 TOP_CTS_INPUTS = $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_report.tcl \
-	$(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/leaf_moves.tcl $(TOP_FLOW)/chain_ends.tcl \
+	$(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/leaf_moves.tcl $(TOP_FLOW)/chain_ends.tcl $(TOP_FLOW)/port_repeaters.tcl \
 	$(TOP_FLOW)/post_cts.tcl $(TOP_ROOT)/constraints/ymir_led.sdc \
 	$(TOP_ROOT)/flow/ymir_tile/scan_restitch.tcl
 TOP_GRT_INPUTS = $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/route_setup.tcl \

@@ -21,6 +21,7 @@ source $::env(YMIR_FLOW_DIR)/clock_report.tcl
 # Order the core chains by clock leaf, as in the tile
 source $::env(YMIR_FLOW_DIR)/../ymir_tile/scan_restitch.tcl
 source $::env(YMIR_FLOW_DIR)/chain_ends.tcl
+source $::env(YMIR_FLOW_DIR)/port_repeaters.tcl
 # The chain-end buffers that the script adds take the grid's supply
 # connections here; in run 26 three of them had their supply pins on no
 # net, and sign-off's drop analysis could not count their current.
