@@ -609,6 +609,18 @@ at gain words whose clocks, through the gate and its balance buffer, came
 68 ps after the mean of the port registers at SS: port skew 67.8 ps against
 55.6 and hold -17.0 ps at ``scan_in[32]``.
 
+All scan ports stand at the north edge near x = 329 um, and each chain's
+last flop drives its ``scan_out`` pin through a buffer that the chain order
+adds beside that flop and keeps from repair. In run 27 chain 32's new tail
+flop stood 345.6 um from its pin, and the routed port net read 531.6 ps
+of slew at SS against 320 (chain 34's 247.1 um net read 125.5 ps).
+``port_repeaters.tcl`` therefore gives each port net longer than
+``YMIR_SCAN_OUT_REACH_UM`` (200 um) repeaters (``BUFx4``) at even steps
+along its path, along the spine to the pin's x and up the channel. On run
+27's placement (side run 28-c2) chains 32 and 34 take one repeater each,
+and the placement estimate of the slew at ``scan_out[32]`` falls from
+1,233 to 385 ps; the routed figure waits for the next run.
+
 .. list-table::
    :header-rows: 1
 
@@ -701,7 +713,10 @@ parasitics and GDS again. On run 27 that routing converged (0
 violations), but sign-off then read setup -281.5 ps at SS and 63 slew
 misses on the return crossbar, against -107.1 ps and 2 before the ECO,
 while the stage's own report after extraction read +15.4 ps; the stage is
-therefore not part of ``make signoff`` (``runs/27-ends.rst``).
+therefore not part of ``make signoff`` (``runs/27-ends.rst``). That report
+read the estimate from before routing, since extraction keeps its result
+until it is written: the stage now writes the extracted parasitics and
+reads them back at both corners before its last report.
 
 Detailed routing stops after ten rounds (``DETAILED_ROUTE_END_ITERATION``).
 In run 16 it reached 377 violations after the tenth round and 246 after
