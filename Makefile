@@ -8,7 +8,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD := build
 
-.PHONY: help cases check-model bench ci ci-function ci-flow ci-top-synth ci-tile-views ci-top-floorplan ci-top-check signoff xcheck
+.PHONY: help cases check-model bench ci ci-function ci-flow ci-top-synth ci-tile-views view-tables-test ci-top-floorplan ci-top-check signoff xcheck
 
 help:
 	@echo "make ci        checks that CI runs on every landing"
@@ -66,8 +66,28 @@ ci-flow:
 	echo "ci-flow: top floorplan" && $(MAKE) --no-print-directory ci-top-floorplan && \
 	echo "ci-flow: top floorplan check" && $(MAKE) --no-print-directory ci-top-check && \
 	echo "ci-flow: views check on an empty view" && $(MAKE) --no-print-directory views-test && \
-	echo "ci-flow: 9 passed, 0 failed"; } > $(BUILD)/ci/flow.log 2>&1 || \
+	echo "ci-flow: tile view tables on a broken view" && $(MAKE) --no-print-directory view-tables-test && \
+	echo "ci-flow: 10 passed, 0 failed"; } > $(BUILD)/ci/flow.log 2>&1 || \
 	{ echo "ci-flow: failed"; tail -30 $(BUILD)/ci/flow.log; exit 1; }
+
+# The tile's timing views join views written at several input transitions
+# (flow/ymir_tile/view_tables.py): two views of a small case must join into
+# tables, and a view that lacks a constraint must stop the join
+VIEW_TABLES_CASE := tests/cases/view_tables
+view-tables-test:
+	@mkdir -p $(BUILD)/view_tables
+	@$(PYTHON) flow/ymir_tile/view_tables.py $(BUILD)/view_tables/good.lib \
+		0:$(VIEW_TABLES_CASE)/at_0.lib 100:$(VIEW_TABLES_CASE)/at_100.lib
+	@grep -q 'values("10.0, 25.0")' $(BUILD)/view_tables/good.lib && \
+		grep -q 'max_transition : 100.0;' $(BUILD)/view_tables/good.lib || \
+		{ echo "view-tables-test: FAIL, the joined case lacks its table or limit"; exit 1; }
+	@if $(PYTHON) flow/ymir_tile/view_tables.py $(BUILD)/view_tables/broken.lib \
+		0:$(VIEW_TABLES_CASE)/at_0.lib 100:$(VIEW_TABLES_CASE)/broken_at_100.lib \
+		> $(BUILD)/view_tables/broken.log 2>&1; then \
+		echo "view-tables-test: FAIL, a view without its fall constraint was joined"; exit 1; fi
+	@grep -q "FAIL, .*broken_at_100.lib holds 1 constraints" $(BUILD)/view_tables/broken.log || \
+		{ cat $(BUILD)/view_tables/broken.log; echo "view-tables-test: FAIL, the join stopped for another reason"; exit 1; }
+	@echo "view-tables-test: the case joins, and the broken view stops the join"
 
 # Synthesize the top with the tile as a black box from its RTL, so that the
 # top's constraints can be judged before the tile's views exist
@@ -91,6 +111,9 @@ CI_FLOORPLAN_VIEWS := $(CI_FLOORPLAN)/tile
 CI_FLOORPLAN_RESULTS := $(CI_FLOORPLAN)/results/asap7/ymir_led/base
 CI_FLOORPLAN_DB := $(CI_FLOORPLAN_RESULTS)/2_floorplan.odb
 
+# The floorplan check reads the views' pins, not their timing: two input
+# transitions keep the tables and the transition limit in the views
+ci-tile-views: TILE_VIEW_SLEWS := 0 250
 ci-tile-views:
 	@test -s $(TILE_WORK)/place.odb || { echo "ci-tile-views: no placed tile, run make tile-place"; exit 1; }
 	@rm -rf $(CI_FLOORPLAN_VIEWS) && mkdir -p $(CI_FLOORPLAN_VIEWS)

@@ -30,9 +30,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Drivers and loads
-# The tiles' timing views carry no transition limit on their inputs, so the
-# cells' own 320 ps is set for every pin. Without it, repair left 552 ps on
-# a spine net into a tile (run 19, estimated at placement).
+# The cells' own 320 ps is set for every pin. Without it, repair left 552 ps
+# on a spine net into a tile (run 19, estimated at placement). The tiles'
+# timing views limit their data inputs to the last transition of their
+# constraint tables (250 ps), which is tighter there.
 set_max_transition 320 [current_design]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [get_ports par_ready]

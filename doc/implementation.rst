@@ -263,6 +263,26 @@ broken copies, each with the lines below
 ``make top-check-test`` runs the first two cases on the placed top.
 
 The tile's views come from ``make tile-abstract`` in ``build/ymir_tile``.
+Each corner's view is written in a session of its own, from an SDC
+without an input driver, since ``write_timing_model`` would add the
+driver's delay to every arc from the clock port. ``write_timing_model``
+takes every setup and hold constraint at the input transition of its
+session, and the views were written at the ideal one, while the top drove
+1,833 of the tiles' 3,408 data inputs over 100 ps in run 27: at 100 ps the
+tile's setup constraints are 12 to 34 ps larger (median 29 ps) and its
+hold constraints as much smaller. The session therefore writes the view
+at each transition of ``TILE_VIEW_SLEWS`` (0, 40, 80, 120, 160, 200 and
+250 ps), and ``flow/ymir_tile/view_tables.py`` joins them into one view
+whose constraints are tables over the input's transition, with the last
+transition as each data input's ``max_transition``. It stops when the
+views differ in anything but those values. On run 27's routed top (side
+run 28-v1) flat timing at SS read the five worst paths into a tile at
+-103.5 to -96.8 ps; the scalar view read them at -75.7 to -46.8 ps, the
+tables at -100.4 to -82.7 ps, so that the gap fell from 28 to 52 ps to at
+most 15.1 ps, and on one path the tables read 3.0 ps worse than flat
+timing. With the tables, 261 tile inputs miss setup on that top, against
+148 with the scalar view and 283 endpoints across the boundary in flat
+timing; 5 inputs lie over the new limit (276.0 ps at worst).
 To run the top before they exist, give another folder that holds
 ``ymir_tile.lef``, ``ymir_tile_slow.lib`` and ``ymir_tile_fast.lib``, for
 example ``make top-place TOP_TILE_VIEWS=build/some/views``. Each run uses 4
@@ -697,12 +717,12 @@ corners, repairs slew and capacitance (with the case analysis on
 ``TOP_ECO_SETUP_MARGIN`` and hold with ``TOP_ECO_HOLD_MARGIN``, and
 legalizes the new and resized cells with the others locked. A swap
 between the L, R and SL flavours of a cell counts as no change, since the
-kit draws them alike but for the implant layers. The tile's timing view is
-scalar, written at the ideal input transition, while the top drives the
-tiles' pins at up to 236 ps; flat timing read run 26's worst path into a
-tile 52.4 ps worse than the view did, so paths captured at a tile are
-repaired with ``TOP_ECO_TILE_SETUP_UNCERTAINTY`` (88 ps: the SDC's 33 and
-55 more) at the tiles' clock pins. The changed nets are routed again
+kit draws them alike but for the implant layers. Paths captured at a tile
+are repaired with ``TOP_ECO_TILE_SETUP_UNCERTAINTY`` at the tiles' clock
+pins: 49 ps, the SDC's 33 and the 15.1 ps by which flat timing read run
+27's worst paths into a tile below the tile's tables (side run 28-v1).
+With the scalar view of run 27 this margin was 88 ps, since flat timing
+read run 26's worst path into a tile 52.4 ps below that view. The changed nets are routed again
 globally by the incremental router. Routing only the changed nets stopped
 on pins without access points (DRT-1231) half an hour into the first
 round, twice, on run 26's top; with ``TOP_ECO_REROUTE_ALL`` every signal

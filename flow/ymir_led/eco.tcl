@@ -27,13 +27,11 @@ read_spef -corner fast $::env(ECO_SPEF)
 # The cells that the flow keeps off, as its load step sets them
 set_dont_use $::env(TOP_DONT_USE)
 
-# The tile's timing view is scalar: its setup arcs hold at the ideal input
-# transition at which it was written, while the top drives the tile's pins
-# at up to 138 ps (run 26). Flat timing of run 26 read the worst path
-# into a tile, the beat broadcast to tiles[14], 52.4 ps worse than the
-# view did (-130.3 ps against -77.9), since the tile's first input buffer
-# is slower at that slew. Paths captured at a tile are repaired here with
-# that much more setup uncertainty, at the tiles' clock pins.
+# The tile's timing view holds its constraints in tables over the input
+# transition, but flat timing of run 27 still read the worst paths into a
+# tile up to 15.1 ps below them (side run 28-v1; with the scalar view of
+# run 26, 52.4 ps). Paths captured at a tile are repaired here with that
+# much more setup uncertainty, at the tiles' clock pins.
 set_clock_uncertainty -setup $::env(ECO_TILE_SETUP_UNCERTAINTY) [get_pins -hierarchical tiles*/core_clk]
 
 proc eco_report {label} {

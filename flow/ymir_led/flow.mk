@@ -140,8 +140,9 @@ TOP_ECO_INPUTS = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/setrc.tcl $(TOP_ROOT)/constrain
 TOP_ECO_ROUTE_ROUNDS := 20
 TOP_ECO_SETUP_MARGIN := 15
 TOP_ECO_HOLD_MARGIN := 8
-# The SDC's 33 ps and 55 ps for the tile view's input slew (eco.tcl)
-TOP_ECO_TILE_SETUP_UNCERTAINTY := 88
+# The SDC's 33 ps and 16 ps for the gap between the tile's view and flat
+# timing (eco.tcl)
+TOP_ECO_TILE_SETUP_UNCERTAINTY := 49
 # Cells this near a changed cell in its row have their nets routed again
 TOP_ECO_NEIGHBOUR_UM := 1.0
 # Every signal net is routed again on its guides (eco.tcl)

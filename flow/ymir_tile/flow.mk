@@ -30,7 +30,10 @@ TILE_FLOORPLAN_INPUTS = $(TILE_FLOW)/scan_replace.tcl $(TILE_FLOW)/pdn.tcl
 TILE_PLACE_INPUTS = $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/scan_stitch.tcl $(TILE_FLOW)/place_repair.tcl $(TILE_FLOW)/gate.tcl \
 	$(TILE_FLOW)/setrc.tcl
 TILE_CTS_INPUTS = $(TILE_FLOW)/post_cts.tcl $(TILE_FLOW)/scan_restitch.tcl
-TILE_ABSTRACT_INPUTS = $(TILE_FLOW)/abstract.tcl $(TILE_SDC)
+TILE_ABSTRACT_INPUTS = $(TILE_FLOW)/abstract.tcl $(TILE_FLOW)/view_tables.py $(TILE_SDC)
+# Input transitions (ps) at which the timing views hold their setup and
+# hold constraints (abstract.tcl); the last is the inputs' transition limit
+TILE_VIEW_SLEWS := 0 40 80 120 160 200 250
 
 # Print the settings of config.mk under the named stage headings, without
 # comments, so that a comment edit reruns nothing
@@ -125,7 +128,7 @@ for corner in $(or $(4),slow fast typical); do \
 	echo "tile-abstract: writing the $$corner view in $(3)"; \
 	case $$corner in slow) key=SLOW_LIB_FILES;; fast) key=FAST_LIB_FILES;; *) key=TC_NLDM_LIB_FILES;; esac; \
 	libs=$$($(TILE_ORFS) print-$$key | sed -n "s/^$$key: //p"); \
-	TILE_CORNER=$$corner TILE_LIBS="$$libs" TILE_DB=$(1) TILE_SPEF=$(2) TILE_VIEWS_DIR=$(3) \
+	TILE_CORNER=$$corner TILE_VIEW_SLEWS='$(TILE_VIEW_SLEWS)' TILE_LIBS="$$libs" TILE_DB=$(1) TILE_SPEF=$(2) TILE_VIEWS_DIR=$(3) \
 		YMIR_TILE_SDC=$(TILE_SDC) TILE_FLOW_DIR=$(TILE_FLOW) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		openroad -no_init -threads $(or $(5),$(TILE_CORES)) -exit $(TILE_FLOW)/abstract.tcl \
 		> $(3)/abstract_$$corner.log 2>&1 || { tail -20 $(3)/abstract_$$corner.log; exit 1; }; \
@@ -133,7 +136,7 @@ done
 endef
 
 tile-abstract: tile-eco
-	@hash=$$(cat $(TILE_WORK)/eco.stamp $(TILE_ABSTRACT_INPUTS) | sha256sum | cut -c1-32); \
+	@hash=$$( { cat $(TILE_WORK)/eco.stamp $(TILE_ABSTRACT_INPUTS); echo '$(TILE_VIEW_SLEWS)'; } | sha256sum | cut -c1-32); \
 	if [ -f $(TILE_WORK)/ymir_tile.lef ] && [ "$$hash" = "$$(cat $(TILE_WORK)/abstract.stamp 2>/dev/null)" ]; then \
 		echo "tile-abstract: inputs unchanged"; \
 	else \
@@ -148,7 +151,7 @@ tile-abstract: tile-eco
 # top is finished against the routed tile's views.
 tile-abstract-early: tile-cts
 	@mkdir -p $(TILE_WORK)/early; \
-	hash=$$(cat $(TILE_WORK)/cts.stamp $(TILE_ABSTRACT_INPUTS) $(TILE_FLOW)/setrc.tcl | sha256sum | cut -c1-32); \
+	hash=$$( { cat $(TILE_WORK)/cts.stamp $(TILE_ABSTRACT_INPUTS) $(TILE_FLOW)/setrc.tcl; echo '$(TILE_VIEW_SLEWS)'; } | sha256sum | cut -c1-32); \
 	if [ -f $(TILE_WORK)/early/ymir_tile.lef ] && [ "$$hash" = "$$(cat $(TILE_WORK)/early/abstract.stamp 2>/dev/null)" ]; then \
 		echo "tile-abstract-early: inputs unchanged"; \
 	else \
