@@ -282,6 +282,7 @@ write_db $::env(ECO_OUTPUT)
 # from a parasitics file. Without this, the report after routing in run 27's
 # second ECO read the pre-route estimate (+15.4 ps) where sign-off read
 # -281.5 ps.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set eco_spef "[file rootname $::env(ECO_OUTPUT)].spef"
 write_spef $eco_spef
