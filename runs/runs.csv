@@ -79,3 +79,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 26-e2,top,eco,15.0,,8.0,,,,,"as 26-e1 with 88 ps setup uncertainty at the tiles' clock pins and neighbours' nets cleared: stopped on the same FIFO flop; second attempt began from 28611 violations; stopped; 4 threads"
 27-eco1,top,signoff,15.1,,-1.8,,,46438,,"first ECO (4078 s): 45 new nets without guides left unrouted; partial signoff: LVS and parasitics fail on them, grid and IR pass (0.67% VDD), setup met with those nets unannotated"
 27-eco2,top,signoff,-281.5,-5367,-2.2,,,46438,,"second ECO, incremental router ahead of repair, every signal net routed again (0 violations, 5103 s): partial signoff: setup -281.5 ps on the return crossbar, 63 slew pins (crossbar/_5548_/B2 739.6 ps); the stage's own report read +15.4 ps; left out of make signoff"
+28-c1,top,cts,,,,,,,,"tree step alone on run 27's placement (4 threads, 199 s) with post_cts.tcl of 51d82fc: the three chain-end buffers have VDD and VSS connected and stay kept from repair"
+28-c2,top,cts,,,,,,,,"tree step alone with port_repeaters.tcl (0af7332): one BUFx4 on the port nets of chains 32 (346 um) and 34 (246 um); placement estimate of the slew at scan_out[32] 1233.1 to 385.2 ps at SS (routed in run 27 without repeaters: 531.6 ps)"
+28-v1,tile,views,,,,,,,,"tile timing views as tables over the input transition (0dca3dd); on run 27's routed top, worst paths into a tile: scalar view -75.7 to -46.8 ps, tables -100.4 to -82.7 ps, flat timing -103.5 to -96.8 ps (func SS); gap to flat at most 15.1 ps against 28 to 52 ps"
+28-e1,top,eco,,,,,16111,,,"ECO on run 27's top, changed nets only (816 plus 1559 neighbours): DRT-1231 at latents/fifo_entries[3].stored[3] SE as in 26-e2; the router's second start from the partial wires stopped at 16111 violations after 20 rounds (6455 s); not converging"
+28-e2,top,eco,,,,,59,,,"as 28-e1 with pin_access ahead of the incremental route: no DRT-1231; router violations 41910, 11300, 9310, 635, 80 after rounds 1 to 5; stopped by the kernel for memory in round 6 (59 at 40%), 7332 s, beside the release sign-off; not judged"

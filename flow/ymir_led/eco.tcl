@@ -220,6 +220,14 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 973 "ECO: $rerouted nets to route again, $added cells added, [dict size $resized] cells resized; $neighbours nets of their neighbours lose their wires too."
+# Access points for the new, resized and moved cells ahead of the
+# incremental route, as the flow's global routing step computes them, so
+# that the changed nets' guides reach a point that the detailed router
+# can use. Without them the router stopped on DRT-1231 at
+# latents/fifo_entries[3].stored[3] pin SE in side runs 26-e2 and 28-e1;
+# with them (side run 28-e2) it did not, and the violations fell from
+# 41,910 after the first round to 80 after the fifth.
+pin_access
 global_route -end_incremental -allow_congestion {*}$::env(ECO_INCREMENTAL_ARGS)
 write_db $::env(ECO_PLACED)
 
