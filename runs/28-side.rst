@@ -153,5 +153,5 @@ The kernel stopped the run for memory 7,332 s in, during the sixth
 round, while the release run's sign-off of the top and ``make views``
 ran beside it (its share of memory was marked to go first, as it did).
 Its timing after routing was therefore not read, and sign-off did not
-judge it. ``eco.tcl`` now runs ``pin_access`` there (this commit); the
+judge it. ``eco.tcl`` runs ``pin_access`` there since 5cf13bf; the
 ECO stays out of ``make signoff`` until a run of it is judged.

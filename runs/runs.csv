@@ -84,3 +84,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 28-v1,tile,views,,,,,,,,"tile timing views as tables over the input transition (0dca3dd); on run 27's routed top, worst paths into a tile: scalar view -75.7 to -46.8 ps, tables -100.4 to -82.7 ps, flat timing -103.5 to -96.8 ps (func SS); gap to flat at most 15.1 ps against 28 to 52 ps"
 28-e1,top,eco,,,,,16111,,,"ECO on run 27's top, changed nets only (816 plus 1559 neighbours): DRT-1231 at latents/fifo_entries[3].stored[3] SE as in 26-e2; the router's second start from the partial wires stopped at 16111 violations after 20 rounds (6455 s); not converging"
 28-e2,top,eco,,,,,59,,,"as 28-e1 with pin_access ahead of the incremental route: no DRT-1231; router violations 41910, 11300, 9310, 635, 80 after rounds 1 to 5; stopped by the kernel for memory in round 6 (59 at 40%), 7332 s, beside the release sign-off; not judged"
+28-release,tile,signoff,8.05,0.0,9.16,0,0,37357,5457.9,"release 1.0, make signoff from a clean checkout of 4f79efc: SIGNOFF PASS, 28 checks; every figure as run 19"
+28-release,top,grt,-26.8,-41.6,10.07,351,,,,"release 1.0: gate after two repair rounds equal to run 27 to the digit; first route 351 edges over capacity, -129.23 ps"
+28-release,top,drt,,,,,0,,,"release 1.0: 39802 11439 9468 536 27 5 4 4 0 violations by round, as run 27; 4088 s"
+28-release,top,signoff,-107.1,-4388,-5.2,,0,46329,7243.3,"release 1.0: SIGNOFF FAIL, 25 passed; grid and ir fail only on stale pending rows (0.67% drop); open: slack, electrical (scan_out[32] 531.6 ps, wire3955/A 326.5 ps), record; DRC clean on 436 windows (2506 s); 101.07 mW; TT +101.1 ps, FF +161.6 ps"
