@@ -163,14 +163,17 @@ flat:
 	FLAT_SUMMARY=$(BUILD)/flat/summary.rst scripts/flat_timing.sh
 
 # Every level from RTL to GDS, then sign-off and the own checks. The tile's
-# run must come first, because the top's run judges it. The top's ECO stage
-# (top-eco) is left out: on run 27 its routing converged, but sign-off read
-# setup -281.5 ps and 63 slew misses after it, against -107.1 ps and 2
-# before (runs/27-ends.rst).
+# run must come first, because the top's run judges it. Each own check runs
+# even when one before it fails (-k), and make still ends in failure: in
+# release 1.0 a failed case of scan-shift-test kept flat timing from
+# running. The top's ECO stage (top-eco) is left out: on run 27 its routing
+# converged, but sign-off read setup -281.5 ps and 63 slew misses after it,
+# against -107.1 ps and 2 before (runs/27-ends.rst); no later ECO run has
+# been judged by sign-off (runs/28-side.rst).
 signoff: tile-abstract top-final
 	-$(SIGNOFF) run signoff/ymir_tile.toml -j 12
 	-$(SIGNOFF) run signoff/ymir_led.toml -j 12
-	$(MAKE) --no-print-directory xcheck targets targets-test scan-shift scan-shift-test flat
+	$(MAKE) -k --no-print-directory xcheck targets targets-test scan-shift scan-shift-test flat
 
 # Own checks of the layout targets that sign-off does not measure
 TARGETS_WORK := $(BUILD)/targets

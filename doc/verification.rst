@@ -741,8 +741,16 @@ Broken inputs
 ~~~~~~~~~~~~~
 
 ``scan_shift.sh test`` traces the tile netlist, writes broken copies of it
-and requires each run to fail for its own reason. It ends with
-``scan-shift-test: 4 passed, 0 failed``.
+and requires each run to fail for its own reason. It ends with a line such
+as ``scan-shift-test: 4 passed, 0 failed``. On the tile of release 1.0
+(run 28, run 19's layout built again) it ended with 3 passed and 1
+failed: the ``cut`` case takes the middle
+flop's D net, which since the chains were ordered by clock leaf is the
+port register ``beat_data_port[125]`` at stage 139 of the same chain
+through an inverter, so chain 0 still shifts, over 1,296 flops, and the
+check refuses the netlist because the lengths do not add up instead of
+the reason that the case wants (release 1.0, run 28). The case is kept
+as a listed miss.
 
 .. list-table::
    :header-rows: 1
