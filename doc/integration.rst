@@ -14,8 +14,8 @@ Figures below name the run that measured them. Outline and pin figures
 are those of the committed floorplan: the tile's from its flow settings,
 the top's derived from the tile's outline by the top's outline rule
 (Ymir-LED implementation, Top, Outline). Run 19 built the tile on this
-floorplan, and it passed sign-off on it; run 26 built and routed the top
-on it.
+floorplan, and it passed sign-off on it; release 1.0 (run 28, commit
+4f79efc) built both levels from a clean checkout on it.
 
 Outline
 -------
@@ -47,12 +47,12 @@ column t div 2, at x = 12.816 + 80.496 (t div 2) um. Even tiles stand in
 the north row at y = 191.16 um in R0, odd tiles in the south row at
 y = 1.08 um in MX, so that every tile faces the spine with its pins.
 
-These figures are those of run 26's routed top, from which the views are
-built (run 26, d85884c, with the tile of run 19). Run 26 is of the top's
-RTL after runs 22 to 24, which registered three paths and changed two
-more inside the top (design review R19 to R23). The ports and their
-budgets did not change from run 19's views; a CDF read through the APB
-answers one ``core_clk`` cycle later.
+These figures are those of release 1.0's routed top (run 28, 4f79efc),
+from which its views are built. It is of the top's RTL after runs 22 to
+24, which registered three paths and changed two more inside the top
+(design review R19 to R23). The ports and their budgets did not change
+from run 19's views; a CDF read through the APB answers one ``core_clk``
+cycle later.
 
 Pins
 ~~~~
@@ -181,12 +181,12 @@ for the top and 1% for the tile.
      - run
    * - top
      - 2% (14 mV at 0.70 V)
-     - 0.74% (5.18 mV), bumps as sources
-     - run 17
+     - 0.67% (4.68 mV) on VDD, 0.65% (4.54 mV) on VSS, bumps as sources
+     - run 28
    * - tile
      - 1%
      - 0.20% (1.40 mV), fed over its M5 straps
-     - run 19
+     - run 28
 
 Clocks
 ------
@@ -206,10 +206,10 @@ Clocks
 
 The top's own tree carries ``core_clk`` from its pin to the registers and
 to each tile's clock pin, ahead of the top's registers by the tile's own
-insertion delay. Sign-off measured an insertion delay of 623 ps at SS, a
-skew of 115 ps over the top's registers and 45 ps over the registers on
-port paths (run 17). After the tree, the flow's estimate put the port
-registers at 614.4 to 634.6 ps, with a mean of 622.0 ps (run 17). The port
+insertion delay. Sign-off measured a mean clock arrival of 612.6 ps at SS
+(472.2 ps at TT, 390.5 ps at FF), a skew of 111.1 ps over the block's
+registers and 47.4 ps over the 1,188 registers on port paths, at most
+55.6 ps, and a clock-pin slew of 46.2 ps at TT (run 28). The port
 budgets count from the mean clock arrival at the block's registers, so
 you must balance your tree so that the registers on your side of
 ``par_*``, ``bs_*`` and ``lat_*`` are clocked at that arrival. The top's
@@ -311,16 +311,16 @@ chain mixing clocks.
      - flip-flops
    * - 2t and 2t + 1, inside tile t
      - ``core_clk``
-     - 2,313 and 2,314 (run 17)
+     - 2,313 and 2,314 (run 28)
    * - 32 and 33, the top's flip-flops west and east of the middle
      - ``core_clk``
-     - 7,816 in the top's three chains together (run 17)
+     - 4,004 and 4,054 (run 28)
    * - 34, the APB bridge
      - ``pclk``
-     -
+     - 83 (run 28)
 
-All 35 chains, 81,848 flip-flops, shifted their patterns in the scan shift
-simulation of run 17. ``SDFH`` has only an inverted output, so a chain
+All 35 chains, 82,173 flip-flops, shifted their patterns in the scan shift
+simulation of release 1.0 (run 28). ``SDFH`` has only an inverted output, so a chain
 with an odd number of inversions returns its pattern inverted.
 
 .. list-table::
@@ -357,31 +357,30 @@ Performance and power
    * - sustained throughput (``test=workload``)
      - at least 950 vectors per kcycle
      - 965.1
-     - run 17
+     - run 28
    * - peak throughput (``test=peak``)
      - 1000 vectors per kcycle
      - 1000
-     - run 17
+     - run 28
    * - latency without stalls (``test=latency``)
      - at most 16 cycles
      - 15
-     - run 17
+     - run 28
    * - power at the sustained workload, TT
      -
-     - 102.52 mW, 93.17 mW of it in the tiles (5.823 mW each)
-     - run 17
+     - 101.07 mW, 92.61 mW of it in the tiles (5.788 mW each)
+     - run 28
 
 Open items
 ----------
 
-The block is not signed off. The tile passed sign-off in run 19. The top
-was rebuilt in run 27, whose routed top passed clocks, routing, LVS,
-structure, equivalence and macros before its ECO stage; after the ECO,
-grid, IR, power and gate simulation passed too, but the second ECO, with
-every net routed again, read setup -281.5 ps at SS, so the views come from
-run 27's top before the ECO, whose grid check fails on three chain-end
-buffers' supply pins. The open items are the rows of the sign-off pending
-list (``runs/27-ends.rst``).
+The block is not signed off. In release 1.0 (run 28, 4f79efc) the tile
+passed sign-off, and the top passed 25 checks, routing, LVS, DRC, clocks,
+grid and IR among them, and failed slack and electrical; its sign-off
+record is kept open, and grid and IR failed only on stale rows of the
+release's pending list. The views of release 1.0 come from that top. The
+open items are the rows of the sign-off pending list
+(``runs/28-release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -390,28 +389,27 @@ list (``runs/27-ends.rst``).
      - figure
      - run
    * - top slack
-     - before the ECO: setup -107.1 ps at SS (202 endpoints, the gain
-       lookup), hold -5.2 ps at FF (28 endpoints); after the first ECO,
-       with 45 nets unrouted: setup +15.1 ps at SS, hold -1.8 ps at FF
-       (12 endpoints from ``par_valid``)
-     - run 27
+     - setup -107.1 ps at SS (202 endpoints, the gain lookup), +101.1 ps
+       at TT, +161.6 ps at FF; hold -5.2 ps at FF (28 shift endpoints in
+       the release table), +14.8 ps at SS
+     - run 28
    * - top electrical
-     - slew over the limit at ``scan_out[32]``, 531.6 ps against 320 ps
-     - run 27
+     - slew over the limit at ``scan_out[32]``, 531.6 ps against 320 ps,
+       and at ``wire3955/A``, 326.5 ps
+     - run 28
    * - flat timing across both levels
-     - function setup -130.3 ps at SS (334 endpoints, 264 of them across
-       the tile boundary), hold -15.0 ps at SS and -6.8 ps at FF
-     - run 26
+     - function setup -107.1 ps at SS (338 endpoints, 283 of them across
+       the tile boundary), hold -5.2 ps at FF in both modes (11
+       endpoints in the top)
+     - run 28
    * - sign-off record
      - the recorded figures predate run 21's outline and moved with it
        and with the new routing (die 216,297.8 um2 against 196,530)
-     - run 26
+     - run 28
 
-The clock figures are met since run 27: clock-pin slew 46.2 ps at TT
-against 60 ps, port skew 47.4 ps at SS against 55.6 ps. The static drop
-is 0.67% on VDD (4.68 mV) and 0.65% on VSS after run 27's first ECO; on
-run 27 before the ECO it is not measured, since three buffers' supply
-pins are on no net.
+The clock figures are met: clock-pin slew 46.2 ps at TT against 60 ps,
+port skew 47.4 ps at SS against 55.6 ps. The static drop is 0.67% on VDD
+(4.68 mV) and 0.65% on VSS (run 28).
 
 Views
 -----
@@ -465,7 +463,12 @@ procedures (``/opt/signoff/sdc.tcl``) for the mean clock arrival, and they
 expect ``::clock_tree_built`` set to 1 once the tree exists.
 
 The timing views are written in function mode, one corner a session,
-without input drivers and without the clock's source latency. The top's
-views take the routed tile's views for the tiles. Note that the top's
-views time the block as its Liberty models see it, so they leave out the
-paths inside the tiles, and the open items above apply to them.
+without input drivers and without the clock's source latency. The tile's
+views of release 1.0 hold each setup and hold constraint at the ideal
+input transition; from 0dca3dd on, they hold tables over the input
+transition from 0 to 250 ps, and each data input carries a
+``max_transition`` of 250 ps (Ymir-LED implementation, Top, Running the
+flow). The top's views take the routed tile's views for the tiles. Note
+that the top's views time the block as its Liberty models see it, so they
+leave out the paths inside the tiles, and the open items above apply to
+them.

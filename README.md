@@ -8,208 +8,152 @@ network. It is built in ASAP7 at 900 MHz as one decode tile (`ymir_tile`),
 placed sixteen times, and a top level (`ymir_led`) that holds the input,
 deal, return and output logic, the registers and the APB bridge.
 
-![Routed top level, tiles in two rows of eight with the spine between them](runs/ymir_led-final.png)
+<img src="runs/ymir_led-final.png" width="480" alt="Routed top level: tiles in two rows of eight with the spine between them">
 
-**The design is not signed off.** The tile (`ymir_tile`) is: run 19
-rebuilt it from an empty build folder with its scan chains ordered by
-clock leaf and its outline sized for 60%, and its full `signoff run` gave
-SIGNOFF PASS with 28 checks (setup +8.05 ps, hold +9.16 ps). The top
-(`ymir_led`) last had a full `signoff run` in run 17: SIGNOFF FAIL, with
-routing, DRC, LVS, slack, clocks and electrical failed
-(`runs/17-top-signoff.rst`). Run 19 rebuilt the top on the new tile and
-routed it globally by FastRoute, without repair after global routing. Its
-`signoff run` (every check but DRC, run apart, and mutants) gave
-SIGNOFF FAIL with 15 checks passed: setup -361.7 ps at SS against
--1.827 ns in run 17, but 777 router violations, 69 shorts, 76 DRC
-markers (in a run of their own), a worse
-clock-pin slew, and three scan chain ends driven twice by the new chain
-order, which also fail equivalence and gate simulation
-(`runs/19-closure.rst`).
-Run 20 placed the gain vector as an array beside its clock gates, set the
-cells' transition limit on every pin and built the top on the routed
-tile's views. Four placements of the register region were taken through
-global routing, and none met the gate for detailed routing (best setup
--525.4 ps, against -322.7 ps in run 19), because the registers' own wiring
-overflows the spine wherever the region stands (`runs/20-closure.rst`).
-Run 21 widened the spine to 53.46 um, as far as the 2:1 outline and the
-12 um limit on channels and end strips allow: setup at global routing
--215.6 ps (TNS -74.4 ns, 1,604 gcell edges over capacity, 395 slew
-misses), against -525.4 ps in run 20 and -322.7 ps in run 19, still short
-of the gate for detailed routing (`runs/21-spine.rst`).
-Runs 22 to 25 registered or re-timed five single-cycle paths that crossed
-the die with logic (review rows R19 to R23) and estimate signal wires at
-twice the platform's resistance, so that repair at placement sizes the
-long nets: setup at global routing -115.3 ps (TNS -16.9 ns, 60 slew
-misses), the best yet, but 3,166 gcell edges over capacity in a strip of
-the register region where the west end's buses cross it
-(`runs/22-cross-die.rst`).
-Run 26 takes the long nets at their cause: resistance-aware global
-routing puts the critical nets on the upper layers, the gain words stand
-in every fifth row of the spine, wires are estimated at the platform's
-resistance, and two repair rounds run on the global routes. At global
-routing: setup -22.03 ps (TNS -133.9 ps, 11 endpoints, within 5% of the
-period), hold +10.01 ps, 4 slew misses, 339 gcell edges over capacity
-where the register file's read trees meet (`runs/26-layers.rst`). The
-gate's overflow item was not met, but detailed routing cleared it: 0
-router violations after 7 rounds. Run 26's `signoff run` (every check
-but DRC, run apart, and mutants) gave SIGNOFF FAIL with 13 checks passed:
-setup -77.9 ps at SS, hold -15.4 ps at FF, 4 slew pins, clock-pin slew
-70.7 ps at 10 pins, and three chain-end buffers with their supply pins on
-no net (grid and IR). Routing, LVS, structure, equivalence, the RTL
-comparison, gate simulation, power and macros passed.
-Run 27 rebuilds the top from run 26's placement with each leaf buffer of
-the tree moved to its registers, free-running flops at the ends of the
-core scan chains, the `scan_mode` net repaired, and the ECO stage on the
-routed top, which now routes every signal net again on its guides
-(`runs/27-ends.rst`). Before the ECO, sign-off passed clocks (clock-pin
-slew 46.2 ps at TT, port skew 47.4 ps at SS) and routing; setup missed
-by 107.1 ps at SS on the gain lookup and hold by 5.2 ps at FF, and two pins
-broke the slew limit. The first ECO met setup (+15.1 ps at SS) but left 45
-new nets unrouted, so its sign-off failed LVS and parasitics. The
-corrected ECO routed every net, but sign-off then read setup -281.5 ps at
-SS and 63 slew misses on the return crossbar, so the ECO stays out of
-`make signoff` (`runs/27-ends.rst`). Run 27's finished top before the ECO
-is the best routed database.
-The open items stand below and, row by row, in `signoff/pending`.
+**The design is not signed off.** Release 1.0 (commit 4f79efc, run 28)
+is `make signoff` from a clean checkout with an empty build folder. The
+tile gave SIGNOFF PASS (28 checks). The top gave SIGNOFF FAIL with 25
+checks passed: setup misses by 107.1 ps at SS and hold by 5.2 ps at FF,
+two pins break the slew limit, and the sign-off record holds figures from
+before run 21's outline; grid and IR passed every item and failed only on
+their stale rows in the release's `signoff/pending`. Flat timing across
+both levels does not pass. Each miss stands below with its best figure
+and cause (`runs/28-release.rst`).
+
+## Release 1.0
+
+Release 1.0 is commit **4f79efc**. `make signoff` ran on a fresh clone of
+it with `build/` linked to an empty folder, from 11:25 to 16:36 in one
+command (run 28, `runs/28-release.rst`), then `make views` in the same
+clone.
+
+| level | verdict | failed or open | passed |
+|---|---|---|---|
+| `ymir_tile` | SIGNOFF PASS | none | 28 checks |
+| `ymir_led` | SIGNOFF FAIL | slack, electrical, record (open); grid, ir (stale pending rows only) | 25 checks, DRC among them |
+
+Own checks of the release: the four-state reset check, the targets
+(SLVT, utilization, outline, channels) and scan shift through every chain
+at both levels passed, and their broken inputs were refused, but for one
+case of `scan-shift-test`: since the chains were ordered by clock leaf,
+its `cut` case no longer cuts the tile's chain 0, and the check refused it
+for another reason than the case expects. make stopped there, so flat
+timing ran by hand afterwards in the same clone (1,166 s) and does not
+pass: func setup -107.1 ps at SS (338 endpoints: 54 in the top, 283
+across the tile boundary at up to -103.5 ps, 1 inside a tile at
+-24.4 ps), hold -5.2 ps at FF in both modes (11 endpoints in the top);
+shift setup is met.
+
+Since `signoff run --release` applies only when every level passes, it was
+not run. The commits after 4f79efc change the flow for the next build (the
+tile's views as tables over the input transition, repeaters on the
+`scan_out` port nets, access points in the ECO) and are not in the
+release's layout.
 
 ## Targets and results
 
+Figures are those of release 1.0 (run 28, 4f79efc) unless a row names
+another run.
+
 | target | limit | measured | source |
 |---|---|---|---|
-| sustained throughput | at least 950 vectors per kcycle | 965.1 | testbench `test=workload`, sign-off bench run |
-| peak throughput | 1000 vectors per kcycle | 1000 | testbench `test=peak` |
-| latency without stalls | at most 16 cycles | 15 | testbench `test=latency` |
-| coverage, lines and branches | 90% | top 100% and 99.6%, tile 100% and 98.9% | `signoff run --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 at both levels; run 19: tile 96.7% and 100% in control, top's only survivor the reset value of a credit flag once `+test=test_enable` kills a gate's stuck test enable | `signoff run --only mutants` |
-| tile cells | 44,000 (plan 22,000) | 36,148 synthesized, 37,357 routed (run 19, 17eaa43) | `runs/19-closure.rst` |
-| top cells of its own logic | 30,000, and 1.5 times that synthesized (plan 15,000) | 36,384 synthesized and 46,310 routed, counted by sign-off (run 26, d85884c); the flow's first synthesis gave 44,306 (run 03) | `runs/26-layers.rst`, `runs/03-top-tile-views.rst` |
-| tile setup and hold, SS and FF, both modes | 0 | +8.05 ps setup at SS, +9.16 ps hold at FF (SIGNOFF PASS, run 19, 31db118) | `runs/19-closure.rst` |
-| tile slew | Liberty's limit | no pin over; clock-pin slew 24.2 ps (run 19) | `runs/19-closure.rst` |
-| tile DRC, LVS, routing, equivalence, crossings | clean | clean (run 19) | `runs/19-closure.rst` |
-| tile static IR drop | 1% (the tile's share of 3%) | 0.20% (1.40 mV) at 5.788 mW (run 19) | `runs/19-closure.rst` |
-| tile utilization | 60%, within one point | 60.6% routed (run 19), with chains ordered by clock leaf | `scripts/check_targets.tcl` |
-| tile die area | at most 9,750 um2 | 9,369.4 um2, 68.58 x 136.62 um (run 19) | `signoff run`, goals |
-| SLVT share | at most 35% a level | tile 18.2% (run 19), top 13.5% after run 27's ECO | `scripts/check_targets.tcl` |
-| outline | 2:1, plain channels at most 12 um, die at most 221,000 um2 | 657.72 x 328.86 um (2.000, 216,297.8 um2), spine 53.46 um, widest channel 11.92 um, routed (run 26, d85884c) | `scripts/check_targets.tcl` on the routed top |
-| top setup and hold after routing, SS and FF | 0 | run 27 before the ECO: setup -107.1 ps at SS (202 endpoints, gain lookup), hold -5.2 ps at FF (28 endpoints); after the first ECO, with 45 nets unrouted: setup +15.1 ps at SS, +129.8 ps at TT, +186.7 ps at FF, hold -1.8 ps at FF (12 endpoints from `par_valid`) (not met; run 27, 49dfa35; run 26: -77.9 ps) | `runs/27-ends.rst` |
-| top slew, clock-pin slew | Liberty's limit, 60 ps | slew 1 pin over, `scan_out[32]` at 531.6 ps (not met); clock pins 46.2 ps at TT, port skew 47.4 ps at SS against 55.6 (met; run 27) | `runs/27-ends.rst` |
-| top DRC, LVS, routing | clean | run 27 before the ECO: 0 router violations after 8 rounds, routing and LVS pass; DRC not run on run 27; run 26: DRC clean on the deck's 436 of 2,178 windows, stock rules aside | `runs/27-ends.rst`, `runs/26-layers.rst` |
-| top equivalence, gate simulation, structure | clean | pass (run 27); the grid check fails on run 27 before the ECO on the three chain-end buffers' supply pins (fixed in the flow since 51d82fc, not rebuilt) and passes after the ECO, which connects them | `runs/27-ends.rst` |
-| top static IR drop | 2% | 0.67% on VDD (4.68 mV), 0.65% on VSS, after run 27's first ECO; run 17: 0.74% | `runs/27-ends.rst` |
-| power, sustained workload | | 101.07 mW, 92.61 mW of it in the tiles (run 26); tile alone 5.788 mW (run 19) | `runs/26-layers.rst` |
-| scan shift | every chain | top 35 of 35 chains, 82,173 scan flops, with chains 32 and 33 on their new end flops (run 27, before and after the ECO); tile 2 of 2 chains (run 19) | `scripts/scan_shift.sh`, `runs/27-ends.rst` |
-| flat timing across both levels | 0 | func setup -130.3 ps at SS (334 endpoints, 264 across the tile boundary), hold -15.0 ps at SS and -6.8 ps at FF (not met; run 26 on the run 19 tile; run 17: -1887.8 ps) | `runs/26-layers.rst` |
+| sustained throughput | at least 950 vectors per kcycle | 965.1 (run 28, both levels' bench) | `signoff run`, bench |
+| peak throughput | 1000 vectors per kcycle | 1000 (run 28) | testbench `test=peak` |
+| latency without stalls | at most 16 cycles | 15 (run 28) | testbench `test=latency` |
+| coverage, lines and branches | 90% | top 100% and 99.6%, tile 100% and 98.9% (run 28) | `signoff run`, coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | top 96.7% and 100% in control, tile 93.3% and 100% (run 28) | `signoff run`, mutants |
+| tile cells | 44,000 (plan 22,000) | 36,148 synthesized, 37,357 routed (run 28, as run 19) | `runs/28-release.rst` |
+| top cells of its own logic | 30,000, and 1.5 times that synthesized (plan 15,000) | 36,384 synthesized and 46,329 routed, counted by sign-off (run 28); the flow's first synthesis gave 44,306 (run 03) | `runs/28-release.rst`, `runs/03-top-tile-views.rst` |
+| tile setup and hold, SS and FF, both modes | 0 | setup +8.05 ps at SS, hold +9.16 ps at FF (met; run 28) | `runs/28-release.rst` |
+| tile slew, clock-pin slew | Liberty's limit, 60 ps | no pin over; clock pins 24.2 ps at TT (met; run 28) | `runs/28-release.rst` |
+| tile DRC, LVS, routing, equivalence, crossings | clean | clean (run 28) | `runs/28-release.rst` |
+| tile static IR drop | 1% (the tile's share of 3%) | 0.20% (1.40 mV) at 5.788 mW (run 28) | `runs/28-release.rst` |
+| tile utilization | 60%, within one point | 60.6% routed (run 28) | `scripts/check_targets.tcl` |
+| tile die area | at most 9,750 um2 | 9,369.4 um2, 68.58 x 136.62 um (run 28) | `signoff run`, goals |
+| SLVT share | at most 35% a level | tile 18.2%, top 12.3% of its own 46,329 cells, whole design 17.7% (met; run 28) | `scripts/check_targets.tcl` |
+| outline | 2:1, plain channels at most 12 um, die at most 221,000 um2 | 657.72 x 328.86 um (2.000, 216,297.8 um2), spine 53.46 um, widest channel 11.92 um, end strips 11.74 to 11.77 um (met; run 28) | `scripts/check_targets.tcl` on the routed top |
+| top setup and hold after routing, SS and FF | 0 | setup -107.1 ps at SS (202 endpoints, the gain lookup), +101.1 ps at TT, +161.6 ps at FF; hold -5.2 ps at FF (28 endpoints at shift inputs), +14.8 ps at SS (not met; run 28) | `runs/28-release.rst` |
+| top slew, clock-pin slew | Liberty's limit, 60 ps | slew 2 pins over: `scan_out[32]` 531.6 ps, `wire3955/A` 326.5 ps at SS (not met); clock pins 46.2 ps at TT, port skew 47.4 ps at SS against 55.6 (met; run 28) | `runs/28-release.rst` |
+| top DRC, LVS, routing | clean | 0 router violations after 9 rounds; LVS and routing clean; DRC clean on the deck's 436 of 2,178 windows, 474,168 markers in 17 stock rules aside (run 28) | `runs/28-release.rst` |
+| top equivalence, gate simulation, structure, grid | clean | pass (run 28); the grid and IR checks passed every item | `runs/28-release.rst` |
+| top static IR drop | 2% | 0.67% on VDD (4.68 mV), 0.65% on VSS (4.54 mV) (run 28) | `runs/28-release.rst` |
+| power, sustained workload | | 101.07 mW, 92.61 mW of it in the tiles (5.788 mW each) (run 28) | `signoff run`, power |
+| scan shift | every chain | top 35 of 35 chains (82,173 scan flops: 32 tile chains of 2,313 and 2,314, top chains 32 and 33 of 4,004 and 4,054, chain 34 of 83 on `pclk`), tile 2 of 2 (run 28) | `scripts/scan_shift.sh` |
+| flat timing across both levels | 0 | func setup -107.1 ps at SS (338 endpoints: 54 in the top, 283 across the tile boundary at up to -103.5 ps, 1 inside a tile at -24.4 ps), hold -5.2 ps at FF in both modes (11 endpoints in the top); shift setup met (not met; run 28, by hand after `make signoff` stopped) | `scripts/flat_timing.sh` |
 
 NUM_CLASSES is 6, the value in the accepted range of 6 to 10 that comes
 nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
 34,975 at 10).
 
+## Closed
+
+- Tile: signed off (SIGNOFF PASS in run 28, as in runs 19 and 26), at
+  60.6% utilization in a die under its 9,750 um2 goal.
+- Top routing, LVS and DRC: 0 router violations, LVS clean and DRC clean
+  on the deck's windows since run 26 (run 28).
+- Top clock: clock-pin slew 46.2 ps at TT at every register, port skew
+  47.4 ps at SS, the tiles' insertion balanced (since run 27).
+- Top grid and IR: the chain-end buffers' supply pins are on the grid
+  since the tree step connects them (51d82fc); 0.67% drop on VDD (run 28).
+- Top structure, equivalence, the RTL comparison, gate simulation,
+  crossings, power, macros, constraints and exceptions: pass (run 28).
+- Ports: `lat_*` come straight from flops (run 19); `scan_in` hold met
+  by free-running chain ends (run 27).
+- Hand-off views: `make views` writes every view (run 28, 239 s).
+
 ## Open items
 
-- Top: sign-off. Run 27 before the ECO passed clocks, routing, LVS,
-  structure, equivalence, crossings, placement, parasitics, corners and
-  macros, and failed slack, electrical and grid (partial run). After the
-  first ECO, grid, IR, power, gate simulation, the RTL comparison and
-  clocks passed, and LVS and parasitics failed on 45 unrouted nets; after
-  the second, setup (-281.5 ps) and electrical (63 pins) failed
-  (`runs/27-ends.rst`). DRC was not run on run 27.
-- Top: chain ends. Chain 32's tail flop, chosen as the free-running flop
-  of the chain nearest `scan_out[32]`, stands about 345 um from that pin,
-  and the chain-end buffer there drives the whole wire: 531.6 ps of slew
-  at the port at SS, which the ECO's `repair_design` did not take (run
-  27). The chain-end buffers' supply pins are on no net in run 27 before
-  the ECO (grid fails); `post_cts.tcl` connects them since 51d82fc, not
-  yet rebuilt, and the ECO connected them (grid and IR passed).
-- Top: setup and hold after routing. Run 27 before the ECO: setup
-  -107.1 ps at SS (202 endpoints, the gain lookup from rank into
-  `registers/gain_value`), hold -5.2 ps at FF (28 shift endpoints in the
-  release table). After the first ECO (45 nets unrouted): setup +15.1 ps
-  at SS, hold -1.8 ps at FF at 12 endpoints from `par_valid`; after the
-  second: setup -281.5 ps at SS on the return crossbar (76 endpoints).
-- Top: clock. Closed in run 27: clock-pin slew 46.2 ps at TT at every
-  register (run 19: 327.1 ps at the gain registers, run 26: 70.7 ps at a
-  bridge leaf driven from 81 um away) and port skew 47.4 ps at SS
-  (`runs/27-ends.rst`).
-- Top: register region. Its own wiring (221,011 um of half-perimeter in
-  about 100 x 45 um) needed more tracks than a 45 um spine gives: 1,100 to
-  2,900 gcell edges over capacity wherever the region stood in run 20.
-  With the spine at 53.46 um, run 24 leaves 1,058 edges, nearly all in a
-  strip at x = 140 to 160 um where the buses from the west end cross the
-  array; with the stricter estimate of run 25, whose repeaters stand in
-  the same strip, 3,166. A placement density of 0.40 (side run x9) spread
-  the strip instead of thinning it (`runs/22-cross-die.rst`). With the
-  words in every fifth row and repeaters left to repair on the global
-  routes, run 26 leaves 339 edges, in two columns of gcells at x = 177.3
-  and 190.4 um where the read trees of the 160 words meet; every sixth
-  row gave 735 (`runs/26-layers.rst`).
-- Top: single-cycle paths across the spine. Runs 22 to 24 took the gain
-  lookup, the CDF answer, the latent FIFO's write enables and reset and
-  the release table's enables off the list of misses (review rows R19 to
-  R23). At global routing in run 25 the worst paths are the return
-  crossbar from a west tile through the middle back to the west end
-  (-115.25 ps), `lat_ready` into the FIFO's head behind two hold buffers
-  (-76.80 ps, 264 endpoints) and the beat broadcast to the east tiles
-  (-73.63 ps). On the placement's estimate every run from 23 on met
-  setup after the tree; the global routes add 170 to 300 ps to paths
-  through the strip, by resistance more than by length, and clock the
-  top's registers 55 ps later against the tiles' pins (run 22). Run 26,
-  with resistance-aware routing, hold repair off the `lat_ready` trunk and
-  two repair rounds, leaves 11 endpoints of the release loop at -22.03 ps
-  (`runs/26-layers.rst`).
-- Top: tile outputs. A tile's output carries no load limit in its timing
-  view, so repair left `flag_next` of `tiles[1]` driving 46.4 fF of wire
-  (465.3 ps from the tile's clock pin, run 24), and in run 26 `flag_head`
-  drives 31.7 fF at a slew of 210.7 ps. No buffer stands at the tile's
-  pins yet.
-- Top: repair at global routing. Global routing uses FastRoute, whose
-  guides fit in 12% less wire than CUGR's and read setup -322.7 ps
-  against CUGR's -1417.6 ps on the same tree (run 19). One repair round at
-  global routing (side run x3 of run 21) reached -150.74 ps and 25 slew
-  misses, but legalization and the incremental route took it to
-  -224.34 ps (from -181.91 ps before repair) and 29 slew misses, as in
-  run 19's side run (`runs/21-spine.rst`). Since run 26 the flow runs two
-  rounds, with `repair_design` again after each `repair_timing`: -111.83 ps
-  after the first route, -22.03 ps and 4 slew misses after the second
-  round. The 4 slew misses and the overflow keep the gate unmet.
-- Top: floorplan. The crossbar sits as one block at the middle of the
-  spine, so results from the outer tiles travel up to about 270 um, and
-  the west end packs the input, rank, deal and bit stream logic into its
-  first 90 um (`runs/ymir_led-place.png`, run 26's placement). Spine
-  buses with planned repeaters are not yet placed; resistance-aware global
-  routing puts the critical ones on the upper layers instead.
-- Top: clock balance. The registers' late arrivals spread over 146.4 ps
-  at SS after the tree in run 19, 110.7 ps in run 20 and 60.9 ps in run
-  21, against 40.0 ps in run 17. On the gain lookup of run 21 the
-  capture clock comes 72.7 ps before the launch clock on the tree's
-  estimate, about 14 ps of it imbalance and the rest the 5% derate on the
-  insertion delay that the two do not share (`runs/21-spine.rst`).
-- Top: hold at global routing. Run 20 read misses of 54 to 85 ps at the
-  release registers on the global routes; run 21, with the wider spine,
-  -8.92 ps at worst, which repair can take (`runs/21-spine.rst`); run
-  24 met hold at global routing (+5.13 ps), run 25 read -11.32 ps
-  (`runs/22-cross-die.rst`), run 26 +10.01 ps after repair
-  (`runs/26-layers.rst`).
-- Top: the ECO stage (`make top-eco`) routes every signal net again on
-  its guides (about 85 minutes at 10 threads on run 27); routing only the
-  changed nets stopped on pins without access points (DRT-1231) on run
-  26's top. Routed so, run 27's top read setup -281.5 ps and 63 slew
-  misses on the return crossbar in sign-off, while the stage's own report
-  after extraction, which did not see the new wires, read +15.4 ps. It is
-  not part of `make signoff`.
-- Top: tile pins. The tile's timing view is scalar, written at the ideal
-  input transition, while the top drives 1,878 of the tiles' 3,408 input
-  pins at over 100 ps (run 26). Flat timing read run 26's worst path into
-  a tile 52.4 ps worse than the view; the ECO repairs paths into the tiles
-  with 55 ps more setup uncertainty, a margin of the flow only. A slew
-  limit at the tiles' inputs, in the view, is not yet set.
-- Top: flat timing of run 26 with run 19's tile: setup -130.3 ps at SS
-  (264 of 334 failing endpoints across the tile boundary), hold -15.0 ps
-  at SS and -6.8 ps at FF (`runs/26-layers.rst`); run 27's first ECO could
-  not be timed flat, since 45 of its nets had no parasitics.
-- The tile and the top's own logic are over their planned cell counts,
-  though under their ceilings. The top's synthesis gives 36,642 cells
-  against 24,208 in the trial synthesis, mostly buffers (7,378) and faster
-  gates from ABC's mapping for delay.
+Each stands in `signoff/pending` too.
+
+- Top setup after routing: -107.1 ps at SS (202 endpoints, 4.388 ns in
+  all), the gain lookup from `ranking/rank_channel[7]` to
+  `registers/gain_value[9]` (run 28). The endpoint read +1.09 ps on the
+  global routes; repair sized its x1 drivers for the global routes, and
+  the routed wires are longer (an INVx1 into 14.0 fF at 220.5 ps of slew,
+  an AO21x1 into 14.1 fF taking 192.0 ps). The ECO stage that repairs
+  on the routed wires is not part of `make signoff`: routing only its
+  changed nets stopped on DRT-1231 and then held at 16,111 violations
+  (side run 28-e1); with access points computed ahead of the incremental
+  route (5cf13bf) the router did not stop and fell to 80 violations in five
+  rounds before the run was stopped for memory (side run 28-e2). Routing
+  every net again (run 27's second ECO) lost 281.5 ps on the return
+  crossbar.
+- Top hold: -5.2 ps at FF (28 shift endpoints in the release table, from
+  `releaser/release_gain[4]`), run 28. The ECO's hold repair met it on the
+  flow's parasitics (+8.0 ps, side runs 28-e1 and 28-e2).
+- Top slew: `scan_out[32]` at 531.6 ps at SS, driven by chain 32's
+  chain-end buffer from its tail flop 345.6 um away, and `wire3955/A` at
+  326.5 ps (run 28). Repeaters on the `scan_out` port nets over 200 um are
+  in the tree step since 0af7332 (side run 28-c2: the placement's estimate
+  at `scan_out[32]` falls from 1,233 to 385 ps), not yet built in a full
+  run.
+- Flat timing across both levels: func setup -107.1 ps at SS (338
+  endpoints: 54 in the top, 283 across the tile boundary at up to -103.5
+  ps, 1 inside a tile at -24.4 ps), hold -5.2 ps at FF in both modes (11
+  endpoints in the top); shift setup met (run 28). The path inside a tile
+  was not traced. The tile's timing view of the release holds its
+  constraints at the ideal input transition, while the top drives 1,833 of
+  the tiles' 3,408 data inputs over 100 ps; flat timing read the worst
+  paths into a tile 28 to 52 ps below that view. Since 0dca3dd the views
+  hold tables over the input transition, with a 250 ps limit on the
+  inputs, and the gap on run 27's top is at most 15.1 ps (side run 28-v1);
+  the top has not been built on them yet.
+- Own check `scan-shift-test`, case `cut`: it feeds the shift input of
+  the middle flop of the tile's chain 0 from that flop's D net, which,
+  since the chains were ordered by clock leaf, is the port register at
+  stage 139 of the same chain through an inverter; the chain then shifts
+  1,296 flops instead of losing its length, and the check refuses the
+  netlist for another reason than the case expects (run 28). The case
+  stays in and fails until it cuts the chain whatever its order.
+- Sign-off record: the recorded figures of the top predate run 21's
+  outline (die 196,530 um2 against 216,297.8); they are recorded again
+  once the top passes.
+- Tile outputs carry no load limit in the tile's view, so `flag_head`
+  drives 31.7 fF at 210.7 ps (run 26); no buffer stands at the tile's
+  pins.
+- The top's synthesis gives 36,384 cells against 24,208 in the trial
+  synthesis, mostly buffers and faster gates from ABC's mapping for
+  delay (`runs/19-closure.rst`).
 
 ## RTL freeze
 
@@ -262,7 +206,9 @@ with its own floorplan and scan chain check, and runs `signoff run --early`
 on the placed tile and on the top's netlist. It then writes an abstract of
 the placed tile, floorplans the top on it in `build/ci_top_floorplan` and
 runs the top's floorplan and scan check on that floorplan, which must pass,
-and on broken copies of it, which must fail for their own reasons.
+and on broken copies of it, which must fail for their own reasons. Last,
+it joins two small timing views into tables over the input transition and
+must refuse a view that lacks a constraint (`make view-tables-test`).
 
 `make signoff` builds both levels from a clean checkout (the top on the
 routed tile's views, so the tile is built first), runs `signoff run`
@@ -271,7 +217,8 @@ four-state reset simulation (`make xcheck`), the SLVT, utilization, outline
 and channel check (`make targets`, with its failing cases in `make
 targets-test`), the scan shift simulation of every chain (`make
 scan-shift`, `make scan-shift-test`) and flat timing across both levels
-(`make flat`).
+(`make flat`). Each own check runs even after one before it fails, and
+`make signoff` then ends in failure.
 
 `make views` writes the hand-off views of both levels into `build/views`
 from the routed databases: GDS, LEF, netlists with and without supplies,
