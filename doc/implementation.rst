@@ -725,7 +725,14 @@ With the scalar view of run 27 this margin was 88 ps, since flat timing
 read run 26's worst path into a tile 52.4 ps below that view. The changed nets are routed again
 globally by the incremental router. Routing only the changed nets stopped
 on pins without access points (DRT-1231) half an hour into the first
-round, twice, on run 26's top; with ``TOP_ECO_REROUTE_ALL`` every signal
+round, twice, on run 26's top, and on run 27's (side run 28-e1), where
+the restarted router then held at 16,111 violations. The stage now runs
+``pin_access`` ahead of the incremental route, as the flow's global
+routing step does, so that the changed nets' guides reach the detailed
+router's access points of the new and moved cells; on run 27's top the
+router then no longer stopped and fell from 41,910
+violations to 80 in five rounds (side run 28-e2, stopped for memory in
+its sixth); ``TOP_ECO_REROUTE_ALL`` is still 1. With it, every signal
 net loses its wires and is routed again on its guides, as in the routing
 step, while the clock nets keep theirs. The stage then places fill,
 connects the supplies and has the flow write the final report,
