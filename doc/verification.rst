@@ -742,7 +742,7 @@ Broken inputs
 
 ``scan_shift.sh test`` traces the tile netlist, writes broken copies of it
 and requires each run to fail for its own reason. It ends with a line such
-as ``scan-shift-test: 4 passed, 0 failed``. On the tile of release 1.0
+as ``scan-shift-test: 5 passed, 0 failed``. On the tile of release 1.0
 (run 28, run 19's layout built again) it ended with 3 passed and 1
 failed: the ``cut`` case takes the middle
 flop's D net, which since the chains were ordered by clock leaf is the
@@ -750,7 +750,12 @@ port register ``beat_data_port[125]`` at stage 139 of the same chain
 through an inverter, so chain 0 still shifts, over 1,296 flops, and the
 check refuses the netlist because the lengths do not add up instead of
 the reason that the case wants (release 1.0, run 28). The case is kept
-as a listed miss.
+as a listed miss. The ``tie`` case, added after the release, cuts the
+same flop's SI whatever the chain order. On the same tile database
+(side run 29-s1) the test ended with 4 passed and 1 failed: ``tie``
+was refused with ``chain 0: no length: FAIL, scan_out never repeats the
+pattern; broken in the netlist (net 1'b0 has no driver)``, and ``cut``
+failed as in the release.
 
 .. list-table::
    :header-rows: 1
@@ -760,6 +765,9 @@ as a listed miss.
      - required failure
    * - ``cut``
      - SI of the middle flop of chain 0 taken from the flop's own D net
+     - chain 0 never repeats its pattern
+   * - ``tie``
+     - SI of the middle flop of chain 0 tied low
      - chain 0 never repeats its pattern
    * - ``skip``
      - SI of the middle flop of chain 1 taken from the QN two stages back

@@ -347,6 +347,7 @@ foreach {side word} {max setup min hold} {
         dict set figures ${word}_${class}_wns_ps ""
     }
     set worst_across {}
+    set worst_tile {}
     say "splitting the $word endpoints"
     foreach end [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1 -sort_by_slack] {
         set slack [$end slack]
@@ -361,6 +362,17 @@ foreach {side word} {max setup min hold} {
         } else {
             set class tile
         }
+        # A failing path that starts and ends in one tile but leaves it on
+        # the way, such as a tile's result through the return crossbar into
+        # its own return port, crosses the boundary twice
+        if {$class eq "tile" && $slack < 0} {
+            foreach point [get_property $end points] {
+                if {[owner [get_property $point pin]] ne $to} {
+                    set class across
+                    break
+                }
+            }
+        }
         dict incr figures ${word}_${class}_endpoints
         if {$slack < 0} { dict incr figures ${word}_${class}_failing }
         set wns [dict get $figures ${word}_${class}_wns_ps]
@@ -368,20 +380,27 @@ foreach {side word} {max setup min hold} {
         if {$class eq "across" && [llength $worst_across] < $path_count} {
             lappend worst_across [list $start_pin $end_pin $from $to]
         }
+        if {$class eq "tile" && [llength $worst_tile] < $path_count} {
+            lappend worst_tile [list $start_pin $end_pin $from $to]
+        }
     }
 
     # Report by pins, because the next search frees every path end found so far
     report_checks -path_delay $side -group_path_count $path_count -format full_clock_expanded \
         -fields {slew cap fanout} -digits 1 > $out/$word.rpt
-    set channel [open $out/${word}_across.rpt w]
-    close $channel
-    foreach pair $worst_across {
-        lassign $pair start_pin end_pin from to
-        set channel [open $out/${word}_across.rpt a]
-        puts $channel "Path from $from to $to\n"
+    # The worst paths across a tile boundary, and inside one tile, since a
+    # tile's own paths see the top's clock arrival and loads only here
+    foreach {class list} [list across $worst_across tile $worst_tile] {
+        set channel [open $out/${word}_${class}.rpt w]
         close $channel
-        report_checks -path_delay $side -from $start_pin -to $end_pin -format full_clock_expanded \
-            -fields {slew cap fanout} -digits 1 >> $out/${word}_across.rpt
+        foreach pair $list {
+            lassign $pair start_pin end_pin from to
+            set channel [open $out/${word}_${class}.rpt a]
+            puts $channel "Path from $from to $to\n"
+            close $channel
+            report_checks -path_delay $side -from $start_pin -to $end_pin -format full_clock_expanded \
+                -fields {slew cap fanout} -digits 1 >> $out/${word}_${class}.rpt
+        }
     }
 }
 say "timed and split the endpoints in [expr {[clock seconds] - $start}] s"

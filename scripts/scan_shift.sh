@@ -175,8 +175,13 @@ case $level in
             fail "the good tile netlist has a broken chain"
         fi
 
-        # Run each broken input, which must fail for its own reason
-        for case in cut skip timeout missing; do
+        # Run each broken input, which must fail for its own reason. The cut
+        # case feeds the middle flop of chain 0 from its own D net; since the
+        # chains are ordered by clock leaf, that net comes from a flop earlier
+        # on the same chain, so the chain still shifts and the check refuses
+        # the input for its length sum instead: a listed miss (Verification,
+        # "Scan shift"). The tie case cuts the chain whatever its order.
+        for case in cut tie skip timeout missing; do
             echo "scan-shift-test: case $case"
             input=$out/$case.v
             folder=$out/$case
@@ -184,6 +189,9 @@ case $level in
             case $case in
                 cut)
                     $helper break --mode cut --chain 0 --netlist "$out/good.v" --good "$out/good" --out "$input"
+                    want="chain 0: no length: FAIL, scan_out never repeats the pattern" ;;
+                tie)
+                    $helper break --mode tie --chain 0 --netlist "$out/good.v" --good "$out/good" --out "$input"
                     want="chain 0: no length: FAIL, scan_out never repeats the pattern" ;;
                 skip)
                     $helper break --mode skip --chain 1 --netlist "$out/good.v" --good "$out/good" --out "$input"

@@ -497,6 +497,11 @@ def breaking(args):
     if args.mode == "cut":
         # Feed SI from the flop's own D net, so the chain takes functional data
         source = re.search(r"\.D\(([^()]*)\)", pins).group(1)
+    elif args.mode == "tie":
+        # Tie SI low, so nothing from ahead of the flop reaches scan_out,
+        # whatever drives its D net (in release 1.0 the cut case's D net
+        # came from a flop earlier on the same chain, which still shifted)
+        source = "1'b0"
     else:
         # Feed SI from two stages back, so one flop drops out of the chain
         previous = flops[len(flops) // 2 - 2]
@@ -528,7 +533,7 @@ def main():
     step.add_argument("--netlist", required=True)
     step.add_argument("--good", required=True)
     step.add_argument("--chain", type=int, default=0)
-    step.add_argument("--mode", choices=("cut", "skip"), required=True)
+    step.add_argument("--mode", choices=("cut", "tie", "skip"), required=True)
     step.add_argument("--out", required=True)
     args = parser.parse_args()
     {"models": models, "prepare": prepare, "check": check, "break": breaking}[args.command](args)
