@@ -150,7 +150,7 @@ xcheck:
 # Shift a pattern through every chain of both levels
 .PHONY: scan-shift scan-shift-test flat
 
-scan-shift: tile-eco top-final
+scan-shift: tile-eco top-eco
 	scripts/scan_shift.sh tile $(BUILD)/ymir_tile/eco.odb
 	scripts/scan_shift.sh top $(TOP_RESULTS)/6_final.odb $(BUILD)/ymir_tile/eco.odb
 
@@ -166,11 +166,11 @@ flat:
 # run must come first, because the top's run judges it. Each own check runs
 # even when one before it fails (-k), and make still ends in failure: in
 # release 1.0 a failed case of scan-shift-test kept flat timing from
-# running. The top's ECO stage (top-eco) is left out: on run 27 its routing
-# converged, but sign-off read setup -281.5 ps and 63 slew misses after it,
-# against -107.1 ps and 2 before (runs/27-ends.rst); no later ECO run has
-# been judged by sign-off (runs/28-side.rst).
-signoff: tile-abstract top-final
+# running. The top is signed off after its ECO stage (top-eco), which
+# repairs the last misses on the routed wires and routes only the changed
+# nets again: on release 1.0's top it took setup at SS from -107.1 ps to
+# -36.4 ps, and sign-off read the stage's own figure (side run 29-e1).
+signoff: tile-abstract top-eco
 	-$(SIGNOFF) run signoff/ymir_tile.toml -j 12
 	-$(SIGNOFF) run signoff/ymir_led.toml -j 12
 	$(MAKE) -k --no-print-directory xcheck targets targets-test scan-shift scan-shift-test flat
@@ -183,7 +183,7 @@ TARGETS_RUN = openroad -no_init -no_splash -exit -threads 1
 
 .PHONY: targets targets-test
 
-targets: tile-eco top-final
+targets: tile-eco top-eco
 	@status=0; \
 	TARGETS_LEVEL=tile TARGETS_DB=$(TARGETS_TILE_DB) $(TARGETS_RUN) scripts/check_targets.tcl || status=1; \
 	TARGETS_LEVEL=top TARGETS_DB=$(TARGETS_TOP_DB) TARGETS_TILE_DB=$(TARGETS_TILE_DB) \

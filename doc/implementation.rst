@@ -179,6 +179,8 @@ each stage in ``build/ymir_led/results/asap7/ymir_led/base``.
      - ``3_place.odb``: placement by function, scan chains, setup repair
    * - ``make top-cts``, ``top-route``, ``top-final``
      - ``4_cts.odb``, ``5_route.odb``, ``6_final.odb``
+   * - ``make top-eco``
+     - ``6_final.odb`` again after the ECO stage, which sign-off reads
    * - ``make top-check``
      - the floorplan and scan check on ``3_place.odb``
    * - ``make top-check-test``
@@ -714,36 +716,48 @@ The ECO stage (``make top-eco``, ``flow/ymir_led/eco.tcl``) works on the
 finished top as the tile's does: it reads the flow's parasitics at both
 corners, repairs slew and capacitance (with the case analysis on
 ``scan_mode`` lifted and the chain-end buffers free), then setup with
-``TOP_ECO_SETUP_MARGIN`` and hold with ``TOP_ECO_HOLD_MARGIN``, and
-legalizes the new and resized cells with the others locked. A swap
-between the L, R and SL flavours of a cell counts as no change, since the
-kit draws them alike but for the implant layers. Paths captured at a tile
-are repaired with ``TOP_ECO_TILE_SETUP_UNCERTAINTY`` at the tiles' clock
-pins: 49 ps, the SDC's 33 and the 15.1 ps by which flat timing read run
-27's worst paths into a tile below the tile's tables (side run 28-v1).
-With the scalar view of run 27 this margin was 88 ps, since flat timing
-read run 26's worst path into a tile 52.4 ps below that view. The changed nets are routed again
-globally by the incremental router. Routing only the changed nets stopped
-on pins without access points (DRT-1231) half an hour into the first
-round, twice, on run 26's top, and on run 27's (side run 28-e1), where
-the restarted router then held at 16,111 violations. The stage now runs
-``pin_access`` ahead of the incremental route, as the flow's global
-routing step does, so that the changed nets' guides reach the detailed
-router's access points of the new and moved cells; on run 27's top the
-router then no longer stopped and fell from 41,910
-violations to 80 in five rounds (side run 28-e2, stopped for memory in
-its sixth); ``TOP_ECO_REROUTE_ALL`` is still 1. With it, every signal
-net loses its wires and is routed again on its guides, as in the routing
-step, while the clock nets keep theirs. The stage then places fill,
-connects the supplies and has the flow write the final report,
-parasitics and GDS again. On run 27 that routing converged (0
+``TOP_ECO_SETUP_MARGIN`` (15 ps) and hold with ``TOP_ECO_HOLD_MARGIN``
+(15 ps), and legalizes the new and resized cells with the others locked.
+A swap between the L, R and SL flavours of a cell counts as no change,
+since the kit draws them alike but for the implant layers. Paths captured
+at a tile are repaired with ``TOP_ECO_TILE_SETUP_UNCERTAINTY`` at the
+tiles' clock pins: 49 ps, the SDC's 33 and the 15.1 ps by which flat
+timing read run 27's worst paths into a tile below the tile's tables
+(side run 28-v1). With the scalar view of run 27 this margin was 88 ps,
+since flat timing read run 26's worst path into a tile 52.4 ps below that
+view.
+
+The changed nets, and the nets of the cells within
+``TOP_ECO_NEIGHBOUR_UM`` of a changed cell in its row, lose their wires
+and are routed again, globally by the incremental router and then by the
+detailed router; every other net keeps its wires. Routing only these nets
+stopped on pins without access points (DRT-1231) half an hour into the
+first round, twice, on run 26's top, and on run 27's (side run 28-e1).
+The stage now runs ``pin_access`` ahead of the incremental route, as the
+flow's global routing step does, so that the changed nets' guides reach
+the access points of the new and moved cells. On release 1.0's top (side
+run 29-e1, 5 threads) the router then fell from 41,910 violations to 0 in
+nine rounds, and the stage took 6,754 s. The stage then places fill,
+connects the supplies, writes the extracted parasitics, reads them back
+at both corners for its last report, and has the flow write the final
+report, parasitics and GDS again. In 29-e1 that report read setup
+-36.4 ps at SS (14 endpoints, return crossbar into tiles 12, 13 and 15),
+and sign-off read the same -36.4 ps, against -107.1 ps before the ECO;
+hold -1.7 ps at FF (4 endpoints, ``par_valid`` into
+``parameters/occupancy[0]``) where the stage read +5.3 ps; and 13 slew
+misses: ``scan_out[32]`` as before, and 12 crossbar pins at 375 ps behind
+one new clone. The stage has since repaired slew and capacitance with the
+flow's 30% margins, setup without gate cloning, and hold with 15 ps in
+place of 8, and it is part of ``make signoff``.
+
+On run 27 the stage routed every signal net again on its guides
+(``TOP_ECO_REROUTE_ALL`` = 1, now 0). That routing converged (0
 violations), but sign-off then read setup -281.5 ps at SS and 63 slew
 misses on the return crossbar, against -107.1 ps and 2 before the ECO,
-while the stage's own report after extraction read +15.4 ps; the stage is
-therefore not part of ``make signoff`` (``runs/27-ends.rst``). That report
-read the estimate from before routing, since extraction keeps its result
-until it is written: the stage now writes the extracted parasitics and
-reads them back at both corners before its last report.
+while the stage's own report read +15.4 ps (``runs/27-ends.rst``): the
+report read the estimate from before routing, since extraction keeps its
+result until it is written, and the new routes of every net were not the
+ones that repair had timed.
 
 Detailed routing stops after ten rounds (``DETAILED_ROUTE_END_ITERATION``).
 In run 16 it reached 377 violations after the tenth round and 246 after

@@ -64,7 +64,7 @@ endef
 
 .PHONY: views views-test
 
-views: tile-abstract top-final
+views: tile-abstract top-eco
 	@$(views_write)
 
 # The check must refuse an empty view: the top's GDS is an empty file here,

@@ -118,19 +118,26 @@ foreach inst [$block getInsts] {
         lappend chain_end_buffers $inst
     }
 }
+# Both repairs of slew and capacitance keep the flow's margins of 30%
+# (global_route.tcl): new cells take estimated wires until they are routed,
+# and in side run 29-e1 a new net read 375 ps after routing against a
+# limit of 320.
 unset_case_analysis [get_ports scan_mode]
-repair_design -verbose
+repair_design -slew_margin 30 -cap_margin 30 -verbose
 set_case_analysis 0 [get_ports scan_mode]
 foreach inst $chain_end_buffers {
     $inst setDoNotTouch 1
 }
 eco_report "after repair_design"
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+# No gate cloning: a clone takes half of its original's loads over wires
+# that the repair only estimates. In side run 29-e1 one clone (clone23858)
+# drove twelve crossbar pins at 375 ps of slew after routing.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
 eco_report "after setup repair"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_report "after hold repair"
 # Setup and hold repair can leave slew misses of their own
-repair_design -verbose
+repair_design -slew_margin 30 -cap_margin 30 -verbose
 eco_report "after the second repair_design"
 
 set resized {}

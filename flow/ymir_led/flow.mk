@@ -128,25 +128,33 @@ top-final: top-route tile-abstract
 	fi
 
 # Repair slew, capacitance, setup and hold on the routed top, route the
-# signal nets again on their guides, then let the flow write the final
-# report, netlist, parasitics and GDS again. The stage reads the finished
-# top's copy (final.odb and final.spef), because it overwrites the flow's
-# results. On run 27 its routing reached 0 violations, but sign-off read
-# setup -281.5 ps at SS and 63 slew misses on the return crossbar after
-# it, against -107.1 ps and 2 before, while the stage's own report after
-# extraction still read +15.4 ps; so make signoff, scan-shift, targets and
-# views read the finished top of top-final.
+# changed signal nets again on their guides, then let the flow write the
+# final report, netlist, parasitics and GDS again. The stage reads the
+# finished top's copy (final.odb and final.spef), because it overwrites the
+# flow's results; make signoff, scan-shift, targets and views read its
+# result. On run 27 every signal net was routed again, and sign-off read
+# setup -281.5 ps after it against -107.1 ps before; with only the changed
+# nets routed again (side run 29-e1, on release 1.0's top) sign-off read
+# -36.4 ps, the stage's own figure after extraction.
 TOP_ECO_INPUTS = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/setrc.tcl $(TOP_ROOT)/constraints/ymir_led.sdc
 TOP_ECO_ROUTE_ROUNDS := 20
 TOP_ECO_SETUP_MARGIN := 15
-TOP_ECO_HOLD_MARGIN := 8
+# Sign-off read the hold of an input path (par_valid into
+# parameters/occupancy[0]) 8.6 ps below the stage's own report in side run
+# 29-e1, where the margin was 8 ps
+TOP_ECO_HOLD_MARGIN := 15
 # The SDC's 33 ps and 16 ps for the gap between the tile's view and flat
 # timing (eco.tcl)
 TOP_ECO_TILE_SETUP_UNCERTAINTY := 49
 # Cells this near a changed cell in its row have their nets routed again
 TOP_ECO_NEIGHBOUR_UM := 1.0
-# Every signal net is routed again on its guides (eco.tcl)
-TOP_ECO_REROUTE_ALL := 1
+# Only the changed nets and their row neighbours are routed again
+# (eco.tcl). With the access points computed ahead of the incremental route
+# this converged on release 1.0's top (side run 29-e1: 0 violations after
+# 9 rounds), and sign-off then read the stage's own setup figure to the
+# digit (-36.4 ps). Routing every signal net again (run 27) lost the
+# routes that repair had timed: sign-off read -281.5 ps after it.
+TOP_ECO_REROUTE_ALL := 0
 TOP_FINAL_ORFS = $(TOP_ORFS) YMIR_TILE_VIEWS=$(TOP_FINAL_VIEWS) NUM_CORES=$(TOP_ROUTE_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 top_print = $$($(TOP_FINAL_ORFS) print-$(1) | sed -n "s/^$(1): //p")
 
