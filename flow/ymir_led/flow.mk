@@ -207,7 +207,7 @@ top-image: top-place
 		-rd image=$(TOP_ROOT)/runs/ymir_led-place.png
 
 # Layout picture of the finished top
-top-image-final: top-final
+top-image-final: top-eco
 	IMAGE_DB=$(TOP_RESULTS)/6_final.odb IMAGE_BOXES=$(TOP_WORK)/final.boxes \
 		openroad -no_init -no_splash -exit -threads 1 $(TOP_FLOW)/image.tcl
 	klayout -b -r $(TOP_FLOW)/image.py -rd boxes=$(TOP_WORK)/final.boxes \
