@@ -88,3 +88,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 28-release,top,grt,-26.8,-41.6,10.07,351,,,,"release 1.0: gate after two repair rounds equal to run 27 to the digit; first route 351 edges over capacity, -129.23 ps"
 28-release,top,drt,,,,,0,,,"release 1.0: 39802 11439 9468 536 27 5 4 4 0 violations by round, as run 27; 4088 s"
 28-release,top,signoff,-107.1,-4388,-5.2,,0,46329,7243.3,"release 1.0: SIGNOFF FAIL, 25 passed; grid and ir fail only on stale pending rows (0.67% drop); open: slack, electrical (scan_out[32] 531.6 ps, wire3955/A 326.5 ps), record; DRC clean on 436 windows (2506 s); 101.07 mW; TT +101.1 ps, FF +161.6 ps"
+29-e1,top,eco,-36.4,-184,-1.7,,0,,,"ECO of 9b13875 on release 1.0's top, changed nets and 1559 neighbours routed again, pin_access ahead, 5 threads: 41910 11300 9310 635 80 28 10 10 0 violations (6754 s); sign-off without DRC read -36.4 ps at SS (14 endpoints), the stage's own figure, against -107.1 before; hold -1.7 ps at FF; 13 slew pins (scan_out[32], 12 behind clone23858)"
+29-s1,tile,check,,,,,,,,"scan-shift-test of 880ca71 on release 1.0's tile: 4 passed, 1 failed; the tie case (SI of the middle flop of chain 0 tied low) refused as it must be; the cut case fails as in release 1.0 (listed miss)"
+29-f1,top,flat,-107.1,-12581.4,,,,,,"flat_timing.tcl of 880ca71 on release 1.0, func at SS: tile class 0 failing (worst +11.1 ps), across 284; the one 'inside a tile' miss of release 1.0 (-24.4 ps) runs out of tiles[0] through the return crossbar and back"
+29,tile,signoff,8.05,0.0,9.16,0,0,37357,5457.9,"staged build of ae76c64, tile layout unchanged since run 19, views written again as tables (about 130 s): SIGNOFF PASS, 28 checks"
+29,top,grt,-11.4,,10.05,626,,,,"tile views as tables, scan_out repeaters: first route 626 edges over capacity, -186.23 ps, 454 slew; after two repair rounds -11.41 ps (2 endpoints), 0 slew (run 28: -26.82)"
+29,top,drt,,,,,0,,,"40216 13139 10329 714 94 24 14 14 0 violations by round; 3578 s"
+29,top,final,-73.1,-3671,-3.75,,0,46546,7357.8,"sign-off before the ECO without DRC and RTL checks: beat_data[38] into tiles[14]; 216 endpoints; 1 slew pin (wire13247/A 338.7 ps); scan_out[32] within its limit"
+29,top,eco,-92.2,-1660,9.4,,0,47506,7443.4,"ECO of ae76c64, 10 threads, 4400 s (a first start was killed for memory): 960 cells added, 146 resized, 2113 changed nets and 4759 neighbours; 42785 12972 10057 937 244 95 67 29 27 25 14 14 0 violations"
+29,top,signoff,-92.2,-1660,5.9,,0,47506,7443.4,"SIGNOFF FAIL, 27 passed; open: slack (beat_data[108] behind the ECO's wire25285, 64 endpoints), electrical (tiles[8] and tiles[9] beat_data[108] at 291.4 and 285.3 ps against 250); record failed only on its stale row (--record run); DRC clean on 436 windows (2656 s); hold met everywhere; 101.08 mW"
+29,top,flat,-105.2,-1984.6,8.4,,,645218,,"make flat after the ECO, 1001 s: func SS 74 failing (2 top at -39.0, 72 across); hold met in both modes at SS and FF; shift met"

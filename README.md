@@ -11,14 +11,48 @@ deal, return and output logic, the registers and the APB bridge.
 <img src="runs/ymir_led-final.png" width="480" alt="Routed top level: tiles in two rows of eight with the spine between them">
 
 **The design is not signed off.** Release 1.0 (commit 4f79efc, run 28)
-is `make signoff` from a clean checkout with an empty build folder. The
-tile gave SIGNOFF PASS (28 checks). The top gave SIGNOFF FAIL with 25
-checks passed: setup misses by 107.1 ps at SS and hold by 5.2 ps at FF,
-two pins break the slew limit, and the sign-off record holds figures from
-before run 21's outline; grid and IR passed every item and failed only on
-their stale rows in the release's `signoff/pending`. Flat timing across
-both levels does not pass. Each miss stands below with its best figure
-and cause (`runs/28-release.rst`).
+is `make signoff` from a clean checkout with an empty build folder: the
+tile gave SIGNOFF PASS (28 checks), the top SIGNOFF FAIL with 25 checks
+passed (`runs/28-release.rst`). The latest build, run 29, is the flow of
+ae76c64 staged on the build of run 27, with the tile's views as tables
+over the input transition, repeaters on the `scan_out` port nets and the
+ECO stage, which `make signoff` now runs before the top's sign-off. Its
+tile gives SIGNOFF PASS again; its top misses setup by 92.2 ps at SS at
+64 endpoints and two tile inputs break the tile view's transition limit;
+the two worst endpoints and both transition misses hang on one buffer
+that the ECO added, and the rest are return-crossbar paths. Hold, clocks, IR drop, routing, DRC, LVS and the rest pass
+(`runs/29-top.rst`). Flat timing across both levels does not pass. Each
+miss stands below with its best figure and cause.
+
+## Latest build: run 29
+
+Run 29 is no run from a clean checkout: the flow's stages ran in the
+build of run 27 where their inputs had changed, and the sign-off runs and
+own checks were started by hand. It built the tile's views again, the top
+from synthesis to finishing, and the top's ECO stage.
+
+| level | verdict | failed or open | passed |
+|---|---|---|---|
+| `ymir_tile` | SIGNOFF PASS | none | 28 checks |
+| `ymir_led` | SIGNOFF FAIL | slack, electrical (open); record (only its stale pending row, since the run recorded its figures with `--record`; row removed) | 27 checks, DRC among them |
+
+- Top setup at SS: -73.1 ps at 216 endpoints before the ECO, -92.2 ps at
+  64 endpoints (1.66 ns in all) after it (release 1.0: -107.1 ps at 202).
+  The worst two are the beat broadcast `bitstream/beat_data[108]` into
+  `tiles[14]` and `tiles[15]`, behind `wire25285`, a BUFx2 that the ECO's
+  slew repair put on the net on estimated wires and that drives 42.2 fF
+  at 277.7 ps of slew once routed; the same net takes `tiles[8]` and
+  `tiles[9]` `beat_data[108]` over the view's 250 ps limit (291.4 and
+  285.3 ps). The rest are return-crossbar paths between tiles, at up to
+  -77.0 ps.
+- Top hold: met at every corner after the ECO (before it -3.75 ps at FF).
+- `scan_out[32]`: within its slew limit, since the port repeaters
+  (531.6 ps in release 1.0).
+- Own checks: xcheck, targets (tile SLVT 18.2%, top 13.3%; outline 2.000;
+  channels 11.92 um), targets-test, scan-shift (top 35 of 35 chains,
+  82,173 flops; tile 2 of 2) pass; scan-shift-test 4 passed, 1 failed
+  (the `cut` case, a listed miss; the new `tie` case is refused as it
+  must be). Flat timing: func setup -105.2 ps at SS (74 endpoints: 2 in the top at up to -39.0 ps, 72 across the tile boundary, the worst the beat broadcast of `beat_data[108]` into `tiles[14]`); hold met at SS and FF in both modes (+8.4 ps at FF); shift setup met (run 29, `make flat`, 1,001 s).
 
 ## Release 1.0
 
@@ -70,16 +104,16 @@ another run.
 | tile static IR drop | 1% (the tile's share of 3%) | 0.20% (1.40 mV) at 5.788 mW (run 28) | `runs/28-release.rst` |
 | tile utilization | 60%, within one point | 60.6% routed (run 28) | `scripts/check_targets.tcl` |
 | tile die area | at most 9,750 um2 | 9,369.4 um2, 68.58 x 136.62 um (run 28) | `signoff run`, goals |
-| SLVT share | at most 35% a level | tile 18.2%, top 12.3% of its own 46,329 cells, whole design 17.7% (met; run 28) | `scripts/check_targets.tcl` |
+| SLVT share | at most 35% a level | tile 18.2%, top 13.3% of its own 47,506 cells, whole design 17.8% (met; run 29) | `scripts/check_targets.tcl` |
 | outline | 2:1, plain channels at most 12 um, die at most 221,000 um2 | 657.72 x 328.86 um (2.000, 216,297.8 um2), spine 53.46 um, widest channel 11.92 um, end strips 11.74 to 11.77 um (met; run 28) | `scripts/check_targets.tcl` on the routed top |
-| top setup and hold after routing, SS and FF | 0 | setup -107.1 ps at SS (202 endpoints, the gain lookup), +101.1 ps at TT, +161.6 ps at FF; hold -5.2 ps at FF (28 endpoints at shift inputs), +14.8 ps at SS (not met; run 28) | `runs/28-release.rst` |
-| top slew, clock-pin slew | Liberty's limit, 60 ps | slew 2 pins over: `scan_out[32]` 531.6 ps, `wire3955/A` 326.5 ps at SS (not met); clock pins 46.2 ps at TT, port skew 47.4 ps at SS against 55.6 (met; run 28) | `runs/28-release.rst` |
+| top setup and hold after routing, SS and FF | 0 | after the ECO stage: setup -92.2 ps at SS (64 endpoints, the beat broadcast behind one buffer that the ECO added, and the return crossbar); hold met at every corner (not met; run 29). Release 1.0: setup -107.1 ps at SS (202 endpoints), hold -5.2 ps at FF (run 28) | `runs/29-top.rst`, `runs/28-release.rst` |
+| top slew, clock-pin slew | Liberty's limit, 60 ps | slew 2 pins over at SS: `tiles[8]` and `tiles[9]` `beat_data[108]` at 291.4 and 285.3 ps against the tile view's 250 ps (not met; run 29); `scan_out[32]` within its limit since the port repeaters (531.6 ps in run 28); clock pins 52.9 ps at TT, port skew 43.3 ps at SS against 55.6 (met; run 29) | `runs/29-top.rst` |
 | top DRC, LVS, routing | clean | 0 router violations after 9 rounds; LVS and routing clean; DRC clean on the deck's 436 of 2,178 windows, 474,168 markers in 17 stock rules aside (run 28) | `runs/28-release.rst` |
 | top equivalence, gate simulation, structure, grid | clean | pass (run 28); the grid and IR checks passed every item | `runs/28-release.rst` |
 | top static IR drop | 2% | 0.67% on VDD (4.68 mV), 0.65% on VSS (4.54 mV) (run 28) | `runs/28-release.rst` |
 | power, sustained workload | | 101.07 mW, 92.61 mW of it in the tiles (5.788 mW each) (run 28) | `signoff run`, power |
-| scan shift | every chain | top 35 of 35 chains (82,173 scan flops: 32 tile chains of 2,313 and 2,314, top chains 32 and 33 of 4,004 and 4,054, chain 34 of 83 on `pclk`), tile 2 of 2 (run 28) | `scripts/scan_shift.sh` |
-| flat timing across both levels | 0 | func setup -107.1 ps at SS (338 endpoints: 54 in the top, 283 across the tile boundary at up to -103.5 ps, 1 inside a tile at -24.4 ps), hold -5.2 ps at FF in both modes (11 endpoints in the top); shift setup met (not met; run 28, by hand after `make signoff` stopped) | `scripts/flat_timing.sh` |
+| scan shift | every chain | top 35 of 35 chains (82,173 scan flops: 32 tile chains of 2,313 and 2,314, top chains 32 and 33 of 4,004 and 4,054, chain 34 of 83 on `pclk`), tile 2 of 2 (runs 28 and 29) | `scripts/scan_shift.sh` |
+| flat timing across both levels | 0 | func setup -105.2 ps at SS (74 endpoints: 2 in the top, 72 across the tile boundary); hold met at SS and FF in both modes (+8.4 ps at FF); shift setup met (not met; run 29) | `scripts/flat_timing.sh` |
 
 NUM_CLASSES is 6, the value in the accepted range of 6 to 10 that comes
 nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
@@ -90,64 +124,67 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
 - Tile: signed off (SIGNOFF PASS in run 28, as in runs 19 and 26), at
   60.6% utilization in a die under its 9,750 um2 goal.
 - Top routing, LVS and DRC: 0 router violations, LVS clean and DRC clean
-  on the deck's windows since run 26 (run 28).
-- Top clock: clock-pin slew 46.2 ps at TT at every register, port skew
-  47.4 ps at SS, the tiles' insertion balanced (since run 27).
+  on the deck's windows since run 26 (runs 28 and 29; run 29 after the
+  ECO: 436 windows, 2,656 s).
+- Top clock: clock-pin slew at most 60 ps at TT at every register, port
+  skew within 55.6 ps at SS, the tiles' insertion balanced (since run 27;
+  run 29: 52.9 ps and 43.3 ps).
 - Top grid and IR: the chain-end buffers' supply pins are on the grid
-  since the tree step connects them (51d82fc); 0.67% drop on VDD (run 28).
+  since the tree step connects them (51d82fc); 0.67% drop on VDD (runs 28
+  and 29).
 - Top structure, equivalence, the RTL comparison, gate simulation,
   crossings, power, macros, constraints and exceptions: pass (run 28).
 - Ports: `lat_*` come straight from flops (run 19); `scan_in` hold met
   by free-running chain ends (run 27).
 - Hand-off views: `make views` writes every view (run 28, 239 s).
+- Top hold: met at every corner after the ECO stage (run 29: +5.9 ps at
+  FF, +22.1 ps at SS; -5.2 ps at FF in release 1.0).
+- Sign-off record: the top's figures were recorded again from run 29's
+  sign-off (`signoff run --record`, `runs/signoff.csv`), which put the
+  figures of run 21's outline and the ECO in place of those of run 18.
+- `scan_out[32]` slew: within its limit since the repeaters on the
+  `scan_out` port nets (run 29; 531.6 ps in release 1.0).
+- Top ECO stage: its routing of the changed nets converges (0 violations
+  in 9 rounds on release 1.0's top, side run 29-e1; in 13 rounds in run
+  29), and sign-off reads its own setup figure; it is part of `make
+  signoff`.
 
 ## Open items
 
 Each stands in `signoff/pending` too.
 
-- Top setup after routing: -107.1 ps at SS (202 endpoints, 4.388 ns in
-  all), the gain lookup from `ranking/rank_channel[7]` to
-  `registers/gain_value[9]` (run 28). The endpoint read +1.09 ps on the
-  global routes; repair sized its x1 drivers for the global routes, and
-  the routed wires are longer (an INVx1 into 14.0 fF at 220.5 ps of slew,
-  an AO21x1 into 14.1 fF taking 192.0 ps). The ECO stage that repairs
-  on the routed wires is not part of `make signoff`: routing only its
-  changed nets stopped on DRT-1231 and then held at 16,111 violations
-  (side run 28-e1); with access points computed ahead of the incremental
-  route (5cf13bf) the router did not stop and fell to 80 violations in five
-  rounds before the run was stopped for memory (side run 28-e2). Routing
-  every net again (run 27's second ECO) lost 281.5 ps on the return
-  crossbar.
-- Top hold: -5.2 ps at FF (28 shift endpoints in the release table, from
-  `releaser/release_gain[4]`), run 28. The ECO's hold repair met it on the
-  flow's parasitics (+8.0 ps, side runs 28-e1 and 28-e2).
-- Top slew: `scan_out[32]` at 531.6 ps at SS, driven by chain 32's
-  chain-end buffer from its tail flop 345.6 um away, and `wire3955/A` at
-  326.5 ps (run 28). Repeaters on the `scan_out` port nets over 200 um are
-  in the tree step since 0af7332 (side run 28-c2: the placement's estimate
-  at `scan_out[32]` falls from 1,233 to 385 ps), not yet built in a full
-  run.
-- Flat timing across both levels: func setup -107.1 ps at SS (338
-  endpoints: 54 in the top, 283 across the tile boundary at up to -103.5
-  ps, 1 inside a tile at -24.4 ps), hold -5.2 ps at FF in both modes (11
-  endpoints in the top); shift setup met (run 28). The path inside a tile
-  was not traced. The tile's timing view of the release holds its
-  constraints at the ideal input transition, while the top drives 1,833 of
-  the tiles' 3,408 data inputs over 100 ps; flat timing read the worst
-  paths into a tile 28 to 52 ps below that view. Since 0dca3dd the views
-  hold tables over the input transition, with a 250 ps limit on the
-  inputs, and the gap on run 27's top is at most 15.1 ps (side run 28-v1);
-  the top has not been built on them yet.
+- Top setup after routing: -92.2 ps at SS (64 endpoints, 1.66 ns in all)
+  after the ECO stage (run 29). The two worst endpoints and the two slew
+  misses hang on one net, `bitstream/beat_data[108]` to the tiles, behind
+  `wire25285`, a BUFx2 that the ECO's slew repair put on the net, sized
+  for its estimated wires, which drives 42.2 fF at 277.7 ps once routed.
+  The others are return-crossbar paths between tiles at up to -77.0 ps.
+  The ECO repairs on the routed wires of the unchanged nets, but its new
+  and changed nets take estimated wires until they are routed, and the
+  routed ones are longer, as they were for the flow's repair on the
+  global routes (release 1.0: x1 drivers into 14 fF). Before the ECO run
+  29 read -73.1 ps at 216 endpoints (release 1.0: -107.1 ps at 202).
+- Top slew: `tiles[8]` and `tiles[9]` `beat_data[108]` at 291.4 and
+  285.3 ps at SS, against the 250 ps limit on the tile's inputs, on the
+  same net (run 29).
+- Flat timing across both levels: func setup -105.2 ps at SS (74
+  endpoints: 2 in the top at up to -39.0 ps, 72 across the tile boundary,
+  the worst on the same `beat_data[108]` net into `tiles[14]`, which
+  sign-off of the top read at -92.2 ps against the tile's tables); hold
+  met in both modes at SS and FF (+8.4 ps at FF); shift setup met (run
+  29). No path that stays inside a tile misses (+12.8 ps). Since 880ca71
+  a failing path that leaves its tile and comes back counts as crossing
+  the boundary: release 1.0's one path "inside a tile" (-24.4 ps) ran out
+  through the return crossbar into its own tile (side run 29-f1).
 - Own check `scan-shift-test`, case `cut`: it feeds the shift input of
   the middle flop of the tile's chain 0 from that flop's D net, which,
   since the chains were ordered by clock leaf, is the port register at
   stage 139 of the same chain through an inverter; the chain then shifts
   1,296 flops instead of losing its length, and the check refuses the
-  netlist for another reason than the case expects (run 28). The case
-  stays in and fails until it cuts the chain whatever its order.
-- Sign-off record: the recorded figures of the top predate run 21's
-  outline (die 196,530 um2 against 216,297.8); they are recorded again
-  once the top passes.
+  netlist for another reason than the case expects (runs 28 and 29). The
+  case stays in and fails, as a listed miss. The `tie` case, which ties
+  the same flop's shift input low, cuts the chain whatever its order and
+  is refused as it must be (side run 29-s1, run 29).
 - Tile outputs carry no load limit in the tile's view, so `flag_head`
   drives 31.7 fF at 210.7 ps (run 26); no buffer stands at the tile's
   pins.
@@ -211,8 +248,9 @@ it joins two small timing views into tables over the input transition and
 must refuse a view that lacks a constraint (`make view-tables-test`).
 
 `make signoff` builds both levels from a clean checkout (the top on the
-routed tile's views, so the tile is built first), runs `signoff run`
-on the tile and then on the top, and then the project's own checks: the
+routed tile's views, so the tile is built first, and the top through its
+ECO stage, `make top-eco`), runs `signoff run` on the tile and then on
+the top, and then the project's own checks: the
 four-state reset simulation (`make xcheck`), the SLVT, utilization, outline
 and channel check (`make targets`, with its failing cases in `make
 targets-test`), the scan shift simulation of every chain (`make
