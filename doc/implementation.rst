@@ -750,6 +750,21 @@ one new clone. The stage has since repaired slew and capacitance with the
 flow's 30% margins, setup without gate cloning, and hold with 15 ps in
 place of 8, and it is part of ``make signoff``.
 
+In run 29 (10 threads, 4,400 s) the stage added 960 cells and resized
+146, routed 2,113 changed nets and 4,759 of neighbours again (42,785
+violations after the first round, 0 after the thirteenth), and its report
+after extraction read setup -92.2 ps at SS and hold +9.4 ps, which
+sign-off read to the digit (hold met at every corner, +5.9 ps at FF),
+against -73.1 ps and -3.75 ps before it. The worst path and the two
+transition misses at tile inputs hang on ``wire25285``, a BUFx2 that the
+stage's slew repair added on the ``beat_data[108]`` broadcast and sized
+for the net's estimated wires: routed, it drives 42.2 fF at 277.7 ps
+(``runs/29-top.rst``). New nets have only the estimate until the router
+has run, so the stage misses where its own repair lengthens a net; a
+repair after its routing that changes no footprint (threshold-voltage
+swaps) or a second round on the routed wires would take that, and
+neither has run yet.
+
 On run 27 the stage routed every signal net again on its guides
 (``TOP_ECO_REROUTE_ALL`` = 1, now 0). That routing converged (0
 violations), but sign-off then read setup -281.5 ps at SS and 63 slew
