@@ -1,11 +1,14 @@
-# Ymir-LED top timing and electrical ECO on the routed database
+# Ymir-LED top timing and electrical ECO on the routed database, one round
 #
 # The last slew, setup and hold misses of the routed top are repaired here
 # on the routed wires, and only the nets that change are routed again: the
 # same steps as the tile's ECO stage. Run 26 left 196 setup endpoints
 # (-77.9 ps at SS, the beat broadcast to the east tiles), 13 hold endpoints
 # (-17.0 ps) and 4 slew misses after detailed routing, against -22.03 ps,
-# +10.01 ps and 4 misses on the global routes.
+# +10.01 ps and 4 misses on the global routes. The stage runs in rounds
+# (flow.mk): each round reads the last one's routed database and the
+# parasitics extracted from it, so that the nets that a round adds on
+# estimated wires are repaired again on their routed wires.
 
 # Load both corners and the finished top with the flow's parasitics. They
 # are read, not extracted here, because extraction drops the router's
@@ -22,6 +25,18 @@ source $::env(YMIR_FLOW_DIR)/setrc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(YMIR_SDC)
 set_propagated_clock [all_clocks]
+# The resizer estimates the wires of the nets that it changes from a
+# parasitics source of its own, which read_spef does not set. Without one
+# it warned EST-0027 and timed every new or changed net with no wire at all:
+# in run 29 the stage read +15.0 ps after repair and -92.2 ps once the new
+# nets were routed, behind wire25285, a BUFx2 that repair_design had sized
+# for no wire and that drove 42.2 fF at 277.7 ps. A placement estimate ahead
+# of read_spef sets that source; the routed parasitics then replace the
+# estimate on every net, and the resizer estimates again only the nets that
+# it changes. On run 29's routed top the worst setup slack read -92.2 ps
+# from the parasitics file alone and -92.2 ps so (-59.8 ps on the
+# placement estimate alone).
+estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 # The cells that the flow keeps off, as its load step sets them

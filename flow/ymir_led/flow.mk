@@ -157,37 +157,50 @@ TOP_ECO_NEIGHBOUR_UM := 1.0
 TOP_ECO_REROUTE_ALL := 0
 TOP_FINAL_ORFS = $(TOP_ORFS) YMIR_TILE_VIEWS=$(TOP_FINAL_VIEWS) NUM_CORES=$(TOP_ROUTE_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 top_print = $$($(TOP_FINAL_ORFS) print-$(1) | sed -n "s/^$(1): //p")
+# Rounds of the ECO stage. Each round reads the last one's routed database
+# and its extracted parasitics (eco_N.odb and eco_N.spef), so that the
+# nets that a round adds, which it sizes on estimated wires, are repaired
+# again on their routed wires in the next one. In run 29 one round left
+# setup at -92.2 ps at SS behind a buffer that it had added.
+TOP_ECO_ROUNDS := 2
 
 .PHONY: top-eco
 
 top-eco: top-final
-	@hash=$$( { cat $(TOP_WORK)/stamps/final.sha $(TOP_ECO_INPUTS); echo '$(TOP_ECO_ROUTE_ROUNDS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_TILE_SETUP_UNCERTAINTY) $(TOP_ECO_NEIGHBOUR_UM) $(TOP_ECO_REROUTE_ALL) $(TOP_ROUTE_CORES)'; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(TOP_WORK)/stamps/final.sha $(TOP_ECO_INPUTS); echo '$(TOP_ECO_ROUNDS) $(TOP_ECO_ROUTE_ROUNDS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_TILE_SETUP_UNCERTAINTY) $(TOP_ECO_NEIGHBOUR_UM) $(TOP_ECO_REROUTE_ALL) $(TOP_ROUTE_CORES)'; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(TOP_WORK)/eco.odb ] && [ "$$hash" = "$$(cat $(TOP_WORK)/stamps/eco.sha 2>/dev/null)" ]; then \
 		echo "top-eco: inputs unchanged, keeping eco.odb"; \
 	else \
-		echo "top-eco: repairing the routed top"; \
+		echo "top-eco: repairing the routed top in $(TOP_ECO_ROUNDS) rounds"; \
 		rm -f $(TOP_WORK)/stamps/eco.sha; \
 		start=$$(date +%s); \
-		TOP_SLOW_LIBS="$(call top_print,SLOW_LIB_FILES)" TOP_FAST_LIBS="$(call top_print,FAST_LIB_FILES)" \
+		export TOP_SLOW_LIBS="$(call top_print,SLOW_LIB_FILES)" TOP_FAST_LIBS="$(call top_print,FAST_LIB_FILES)" \
 			TOP_FILL_CELLS="$(call top_print,FILL_CELLS)" \
 			MIN_ROUTING_LAYER=$(call top_print,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call top_print,MAX_ROUTING_LAYER) \
 			MIN_CLK_ROUTING_LAYER=$(call top_print,MIN_CLK_ROUTING_LAYER) \
 			TOP_DONT_USE='$(TOP_DONT_USE)' YMIR_FLOW_DIR=$(TOP_FLOW) YMIR_SDC=$(TOP_ROOT)/constraints/ymir_led.sdc \
 			YMIR_HALO_UM=$(call top_print,YMIR_HALO_UM) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-			ECO_INPUT=$(TOP_WORK)/final.odb ECO_SPEF=$(TOP_WORK)/final.spef \
-			ECO_PLACED=$(TOP_WORK)/eco_placed.odb ECO_OUTPUT=$(TOP_RESULTS)/6_1_fill.odb \
 			ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUTE_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 			ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_INCREMENTAL_ARGS=-resistance_aware \
 			ECO_TILE_SETUP_UNCERTAINTY=$(TOP_ECO_TILE_SETUP_UNCERTAINTY) ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) \
-			ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) \
-			openroad -no_init -threads $(TOP_ROUTE_CORES) -exit $(TOP_FLOW)/eco.tcl \
-			> $(TOP_WORK)/eco.log 2>&1 && \
+			ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL); \
+		input=$(TOP_WORK)/final; \
+		for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+			echo "top-eco: round $$round from $$(basename $$input).odb"; \
+			ECO_INPUT=$$input.odb ECO_SPEF=$$input.spef \
+				ECO_PLACED=$(TOP_WORK)/eco_$${round}_placed.odb ECO_OUTPUT=$(TOP_WORK)/eco_$$round.odb \
+				openroad -no_init -threads $(TOP_ROUTE_CORES) -exit $(TOP_FLOW)/eco.tcl \
+				> $(TOP_WORK)/eco_$$round.log 2>&1 && \
+			grep "FLW-097" $(TOP_WORK)/eco_$$round.log || \
+			{ tail -20 $(TOP_WORK)/eco_$$round.log; echo "top-eco: FAILED, see build/ymir_led/eco_$$round.log"; exit 1; }; \
+			input=$(TOP_WORK)/eco_$$round; \
+		done; \
+		cp $$input.odb $(TOP_RESULTS)/6_1_fill.odb && \
 		$(TOP_FINAL_ORFS) do-6_report do-gds > $(TOP_WORK)/eco_finish.log 2>&1 && \
 		cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/eco.odb && \
 		echo "$$hash" > $(TOP_WORK)/stamps/eco.sha && \
-		grep "FLW-097" $(TOP_WORK)/eco.log && \
 		echo "top-eco: done in $$(( $$(date +%s) - start )) s" || \
-		{ tail -20 $(TOP_WORK)/eco.log; echo "top-eco: FAILED, see build/ymir_led/eco.log"; exit 1; }; \
+		{ tail -20 $(TOP_WORK)/eco_finish.log; echo "top-eco: FAILED, see build/ymir_led/eco_finish.log"; exit 1; }; \
 	fi
 
 # Own floorplan and scan check on the placed top, and its failing case
