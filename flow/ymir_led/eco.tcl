@@ -25,18 +25,6 @@ source $::env(YMIR_FLOW_DIR)/setrc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(YMIR_SDC)
 set_propagated_clock [all_clocks]
-# The resizer estimates the wires of the nets that it changes from a
-# parasitics source of its own, which read_spef does not set. Without one
-# it warned EST-0027 and timed every new or changed net with no wire at all:
-# in run 29 the stage read +15.0 ps after repair and -92.2 ps once the new
-# nets were routed, behind wire25285, a BUFx2 that repair_design had sized
-# for no wire and that drove 42.2 fF at 277.7 ps. A placement estimate ahead
-# of read_spef sets that source; the routed parasitics then replace the
-# estimate on every net, and the resizer estimates again only the nets that
-# it changes. On run 29's routed top the worst setup slack read -92.2 ps
-# from the parasitics file alone and -92.2 ps so (-59.8 ps on the
-# placement estimate alone).
-estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 # The cells that the flow keeps off, as its load step sets them
@@ -137,6 +125,24 @@ foreach inst [$block getInsts] {
 # (global_route.tcl): new cells take estimated wires until they are routed,
 # and in side run 29-e1 a new net read 375 ps after routing against a
 # limit of 320.
+# The resizer estimates the wires of the nets that it changes from a
+# parasitics source of its own, which read_spef does not set. Without one
+# it warned EST-0027 and timed every new or changed net with no wire at all:
+# in run 29 the stage read +15.0 ps after repair and -92.2 ps once the new
+# nets were routed, behind wire25285, a BUFx2 that repair_design had sized
+# for no wire and that drove 42.2 fF at 277.7 ps. A placement estimate ahead
+# of read_spef sets that source; the routed parasitics then replace the
+# estimate on every net, and the resizer estimates again only the nets that
+# it changes. On run 29's routed top the worst setup slack read -92.2 ps
+# from the parasitics file alone and -92.2 ps so (-59.8 ps on the
+# placement estimate alone).
+# The estimate comes after the fill is removed, whose supply pins
+# otherwise leave nets for the estimator to update and repair stops on
+# EST-0104.
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+eco_report "with the resizer's parasitics source"
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 30 -cap_margin 30 -verbose
 set_case_analysis 0 [get_ports scan_mode]
