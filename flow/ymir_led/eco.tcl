@@ -153,7 +153,11 @@ eco_report "after repair_design"
 # No gate cloning: a clone takes half of its original's loads over wires
 # that the repair only estimates. In side run 29-e1 one clone (clone23858)
 # drove twelve crossbar pins at 375 ps of slew after routing.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+# No buffer removal: with the placement estimate as the resizer's source,
+# removing a buffer merges the global routes of its two nets, and on run
+# 29's routed top that stopped on a pin without a route segment
+# (GRT-0703); run 29's stage, timed without wires, removed none.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -verbose
 eco_report "after setup repair"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_report "after hold repair"
