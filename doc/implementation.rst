@@ -713,8 +713,10 @@ should start only when the gate shows setup within 5% of the period and
 no slew misses, which no run has yet reached.
 
 The ECO stage (``make top-eco``, ``flow/ymir_led/eco.tcl``) works on the
-finished top as the tile's does: it reads the flow's parasitics at both
-corners, repairs slew and capacitance (with the case analysis on
+finished top as the tile's does, in ``TOP_ECO_ROUNDS`` rounds (2), each
+on the last one's routed database and extracted parasitics: it reads the
+parasitics at both corners, gives the resizer a placement estimate as its
+parasitics source (below), repairs slew and capacitance (with the case analysis on
 ``scan_mode`` lifted and the chain-end buffers free), then setup with
 ``TOP_ECO_SETUP_MARGIN`` (15 ps) and hold with ``TOP_ECO_HOLD_MARGIN``
 (15 ps), and legalizes the new and resized cells with the others locked.
@@ -754,16 +756,37 @@ In run 29 (10 threads, 4,400 s) the stage added 960 cells and resized
 146, routed 2,113 changed nets and 4,759 of neighbours again (42,785
 violations after the first round, 0 after the thirteenth), and its report
 after extraction read setup -92.2 ps at SS and hold +9.4 ps, which
-sign-off read to the digit (hold met at every corner, +5.9 ps at FF),
-against -73.1 ps and -3.75 ps before it. The worst path and the two
-transition misses at tile inputs hang on ``wire25285``, a BUFx2 that the
-stage's slew repair added on the ``beat_data[108]`` broadcast and sized
-for the net's estimated wires: routed, it drives 42.2 fF at 277.7 ps
-(``runs/29-top.rst``). New nets have only the estimate until the router
-has run, so the stage misses where its own repair lengthens a net; a
-repair after its routing that changes no footprint (threshold-voltage
-swaps) or a second round on the routed wires would take that, and
-neither has run yet.
+sign-off read to the digit, against -73.1 ps and -3.75 ps before it. The
+worst path and the two transition misses at tile inputs hung on
+``wire25285``, a BUFx2 that the stage's slew repair added on the
+``beat_data[108]`` broadcast: routed, it drove 42.2 fF at 277.7 ps
+(``runs/29-top.rst``). The cause stood in the stage's log: ``EST-0027 no
+estimated parasitics. Using wire load models``. ``read_spef`` gives the
+timer the routed parasitics but sets no parasitics source for the
+resizer, so every net that repair made or changed was timed with no wire
+at all. The stage now runs a placement estimate once the fill is removed
+and the incremental router has started, and reads the routed parasitics
+again over it: every unchanged net keeps its routed parasitics (-92.2 ps
+on run 29's top either way, -59.8 ps on the estimate alone), and the
+resizer estimates the nets that it changes. Run earlier, the estimate
+left the fill's supply nets for the estimator to update and repair
+stopped on EST-0104. With the source set, setup repair removes no buffer:
+a removal merges two nets' global routes, and it stopped on GRT-0703 on
+run 29's top.
+
+In run 30 (``runs/30-top.rst``) the first round repaired to -9.0 ps (with
+the tiles' uncertainty) and the router gave -62.6 ps; the second, on those
+routed wires, repaired to +13.7 ps and the router gave -38.5 ps at 7
+endpoints, hold +13.6 ps and no slew miss, which sign-off read to the
+digit (8,517 s for both rounds and finishing). What is left comes from
+the estimate: a changed net is timed on it until routed, and extraction
+finds 1.165 times its wire capacitance on the top's nets (1.19 on nets of
+5 to 20 fF, 1.11 on nets of 20 to 40 fF). On the worst path, the beat
+broadcast from ``bitstream/beat_data[64]`` into ``tiles[14]`` through 15
+repeaters, the repeater stages take 829.7 ps routed against 770.9 ps on
+the estimate. The tile's ECO stage reads its parasitics the same way and
+has the same gap (its log warns EST-0027); its result passes sign-off,
+so it was left unchanged.
 
 On run 27 the stage routed every signal net again on its guides
 (``TOP_ECO_REROUTE_ALL`` = 1, now 0). That routing converged (0

@@ -98,3 +98,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 29,top,eco,-92.2,-1660,9.4,,0,47506,7443.4,"ECO of ae76c64, 10 threads, 4400 s (a first start was killed for memory): 960 cells added, 146 resized, 2113 changed nets and 4759 neighbours; 42785 12972 10057 937 244 95 67 29 27 25 14 14 0 violations"
 29,top,signoff,-92.2,-1660,5.9,,0,47506,7443.4,"SIGNOFF FAIL, 27 passed; open: slack (beat_data[108] behind the ECO's wire25285, 64 endpoints), electrical (tiles[8] and tiles[9] beat_data[108] at 291.4 and 285.3 ps against 250); record failed only on its stale row (--record run); DRC clean on 436 windows (2656 s); hold met everywhere; 101.08 mW"
 29,top,flat,-105.2,-1984.6,8.4,,,645218,,"make flat after the ECO, 1001 s: func SS 74 failing (2 top at -39.0, 72 across); hold met in both modes at SS and FF; shift met"
+30,top,eco,-38.5,-119,13.6,,0,47547,7505.3,"ECO of 2529945 in two rounds from run 29's finished top, placement estimate as the resizer's source, 10 threads, 8517 s: round 1 859 cells added, 117 resized, -62.6 ps after routing (43098 ... 0 in 12 router rounds); round 2 142 added, 38 resized, +13.7 ps after repair, -38.5 ps after routing (45607 ... 0 in 14)"
+30,top,signoff,-38.5,-119,8.7,,0,47547,7505.3,"SIGNOFF FAIL, 27 passed; open: slack (beat_data[64] into tiles[14], 7 endpoints); electrical failed only on its stale row (met: no slew or capacitance miss); DRC clean (3127 s); hold met everywhere; 101.10 mW; --record"
+30,top,flat,-51.9,-227.0,9.2,,,645259,,"make flat after the two ECO rounds, 1058 s: func SS 11 failing, all across the tile boundary; top +17.3, inside a tile +12.8; hold met in both modes at SS and FF; shift met"

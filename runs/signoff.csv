@@ -2,19 +2,19 @@ name,figure,value
 ymir_led,bench_latency_cycles,15
 ymir_led,bench_peak_vectors_per_kcycle,1000
 ymir_led,bench_vectors_per_kcycle,965.1
-ymir_led,cell_area_um2,7443.43
+ymir_led,cell_area_um2,7505.33
 ymir_led,core_area_um2,214171
 ymir_led,die_area_um2,216298
 ymir_led,excepted_endpoints,11318
 ymir_led,exceptions,8
-ymir_led,hold_slack_ns,0.005947
+ymir_led,hold_slack_ns,0.008659
 ymir_led,max_delays_ns,33.333
 ymir_led,period_ns,1.111
-ymir_led,power_mw,101.081
-ymir_led,setup_slack_ns,-0.092167
+ymir_led,power_mw,101.096
+ymir_led,setup_slack_ns,-0.038497
 ymir_led,synth_cells,36384
 ymir_led,timed_endpoints,40472
-ymir_led,wire_length_um,1.0581e+06
+ymir_led,wire_length_um,1.05768e+06
 ymir_tile,bench_latency_cycles,15
 ymir_tile,bench_peak_vectors_per_kcycle,1000
 ymir_tile,bench_vectors_per_kcycle,965.1

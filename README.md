@@ -13,46 +13,47 @@ deal, return and output logic, the registers and the APB bridge.
 **The design is not signed off.** Release 1.0 (commit 4f79efc, run 28)
 is `make signoff` from a clean checkout with an empty build folder: the
 tile gave SIGNOFF PASS (28 checks), the top SIGNOFF FAIL with 25 checks
-passed (`runs/28-release.rst`). The latest build, run 29, is the flow of
-ae76c64 staged on the build of run 27, with the tile's views as tables
-over the input transition, repeaters on the `scan_out` port nets and the
-ECO stage, which `make signoff` now runs before the top's sign-off. Its
-tile gives SIGNOFF PASS again; its top misses setup by 92.2 ps at SS at
-64 endpoints and two tile inputs break the tile view's transition limit;
-the two worst endpoints and both transition misses hang on one buffer
-that the ECO added, and the rest are return-crossbar paths. Hold, clocks, IR drop, routing, DRC, LVS and the rest pass
-(`runs/29-top.rst`). Flat timing across both levels does not pass. Each
-miss stands below with its best figure and cause.
+passed (`runs/28-release.rst`). The latest build, run 30, is the flow of
+2529945 staged on the build of run 29: the top's ECO stage ran again, now
+in two rounds and with a parasitics source for its repair, which run 29's
+stage lacked (it timed every net that it changed with no wire). The tile
+gives SIGNOFF PASS; the top misses setup by 38.5 ps at SS at 7 endpoints,
+the beat broadcast across the die into the east tiles, and passes every
+other check: hold, slew and capacitance, clocks, IR drop, routing, DRC
+and LVS (`runs/30-top.rst`). Flat timing across both levels misses by
+51.9 ps on the same paths. Each miss stands below with its best figure
+and cause.
 
-## Latest build: run 29
+## Latest build: run 30
 
-Run 29 is no run from a clean checkout: the flow's stages ran in the
-build of run 27 where their inputs had changed, and the sign-off runs and
-own checks were started by hand. It built the tile's views again, the top
-from synthesis to finishing, and the top's ECO stage.
+Run 30 is no run from a clean checkout: in the build of run 29 only the
+top's ECO stage ran again, since its inputs had changed, and the sign-off
+run and own checks were started by hand.
 
 | level | verdict | failed or open | passed |
 |---|---|---|---|
-| `ymir_tile` | SIGNOFF PASS | none | 28 checks |
-| `ymir_led` | SIGNOFF FAIL | slack, electrical (open); record (only its stale pending row, since the run recorded its figures with `--record`; row removed) | 27 checks, DRC among them |
+| `ymir_tile` | SIGNOFF PASS (run 29, layout unchanged) | none | 28 checks |
+| `ymir_led` | SIGNOFF FAIL | slack (open); electrical (only its stale pending row, since nothing failed under it; row removed) | 27 checks, DRC among them |
 
-- Top setup at SS: -73.1 ps at 216 endpoints before the ECO, -92.2 ps at
-  64 endpoints (1.66 ns in all) after it (release 1.0: -107.1 ps at 202).
-  The worst two are the beat broadcast `bitstream/beat_data[108]` into
-  `tiles[14]` and `tiles[15]`, behind `wire25285`, a BUFx2 that the ECO's
-  slew repair put on the net on estimated wires and that drives 42.2 fF
-  at 277.7 ps of slew once routed; the same net takes `tiles[8]` and
-  `tiles[9]` `beat_data[108]` over the view's 250 ps limit (291.4 and
-  285.3 ps). The rest are return-crossbar paths between tiles, at up to
-  -77.0 ps.
-- Top hold: met at every corner after the ECO (before it -3.75 ps at FF).
-- `scan_out[32]`: within its slew limit, since the port repeaters
-  (531.6 ps in release 1.0).
-- Own checks: xcheck, targets (tile SLVT 18.2%, top 13.3%; outline 2.000;
-  channels 11.92 um), targets-test, scan-shift (top 35 of 35 chains,
-  82,173 flops; tile 2 of 2) pass; scan-shift-test 4 passed, 1 failed
-  (the `cut` case, a listed miss; the new `tie` case is refused as it
-  must be). Flat timing: func setup -105.2 ps at SS (74 endpoints: 2 in the top at up to -39.0 ps, 72 across the tile boundary, the worst the beat broadcast of `beat_data[108]` into `tiles[14]`); hold met at SS and FF in both modes (+8.4 ps at FF); shift setup met (run 29, `make flat`, 1,001 s).
+- Top setup at SS: -38.5 ps at 7 endpoints (0.119 ns in all) after two
+  ECO rounds (run 29 after one round: -92.2 ps at 64; release 1.0:
+  -107.1 ps at 202). The worst is the beat broadcast from
+  `bitstream/beat_data[64]` into `tiles[14]` through 15 repeaters; one
+  return-crossbar path into `tiles[1]` reads -21.2 ps. Each round times
+  the nets that it changes on the placement estimate, and extraction finds
+  1.165 times the estimate's wire capacitance on the top's nets: the
+  second round read +13.7 ps after repair and -38.5 ps once routed.
+- Top hold met at every corner (+8.7 ps at FF); no slew or capacitance
+  miss at any corner; clock-pin slew 51.2 ps at TT, port skew 40.4 ps.
+- Own checks: targets (tile SLVT 18.2%, top 13.2%; outline 2.000;
+  channels 11.92 um), targets-test and scan-shift (top 35 of 35 chains,
+  82,173 flops; tile 2 of 2) pass. Flat timing: func setup -51.9 ps at SS
+  (11 endpoints, all across the tile boundary), nothing in the top or
+  inside a tile misses; hold met at SS and FF in both modes (+9.2 ps at
+  FF); shift met (run 30, `make flat`, 1,058 s). xcheck and
+  scan-shift-test were not run again, since their inputs did not change
+  (run 29: xcheck pass, scan-shift-test 4 passed and the listed `cut`
+  miss).
 
 ## Release 1.0
 
@@ -104,16 +105,16 @@ another run.
 | tile static IR drop | 1% (the tile's share of 3%) | 0.20% (1.40 mV) at 5.788 mW (run 28) | `runs/28-release.rst` |
 | tile utilization | 60%, within one point | 60.6% routed (run 28) | `scripts/check_targets.tcl` |
 | tile die area | at most 9,750 um2 | 9,369.4 um2, 68.58 x 136.62 um (run 28) | `signoff run`, goals |
-| SLVT share | at most 35% a level | tile 18.2%, top 13.3% of its own 47,506 cells, whole design 17.8% (met; run 29) | `scripts/check_targets.tcl` |
+| SLVT share | at most 35% a level | tile 18.2%, top 13.2% of its own 47,547 cells, whole design 17.8% (met; run 30) | `scripts/check_targets.tcl` |
 | outline | 2:1, plain channels at most 12 um, die at most 221,000 um2 | 657.72 x 328.86 um (2.000, 216,297.8 um2), spine 53.46 um, widest channel 11.92 um, end strips 11.74 to 11.77 um (met; run 28) | `scripts/check_targets.tcl` on the routed top |
-| top setup and hold after routing, SS and FF | 0 | after the ECO stage: setup -92.2 ps at SS (64 endpoints, the beat broadcast behind one buffer that the ECO added, and the return crossbar); hold met at every corner (not met; run 29). Release 1.0: setup -107.1 ps at SS (202 endpoints), hold -5.2 ps at FF (run 28) | `runs/29-top.rst`, `runs/28-release.rst` |
-| top slew, clock-pin slew | Liberty's limit, 60 ps | slew 2 pins over at SS: `tiles[8]` and `tiles[9]` `beat_data[108]` at 291.4 and 285.3 ps against the tile view's 250 ps (not met; run 29); `scan_out[32]` within its limit since the port repeaters (531.6 ps in run 28); clock pins 52.9 ps at TT, port skew 43.3 ps at SS against 55.6 (met; run 29) | `runs/29-top.rst` |
+| top setup and hold after routing, SS and FF | 0 | after two ECO rounds: setup -38.5 ps at SS (7 endpoints, the beat broadcast into `tiles[14]` and `tiles[15]`); hold met at every corner, +8.7 ps at FF (not met; run 30). Release 1.0: setup -107.1 ps at SS (202 endpoints), hold -5.2 ps at FF (run 28) | `runs/30-top.rst`, `runs/28-release.rst` |
+| top slew, clock-pin slew | Liberty's limit, 60 ps | no pin over at any corner (worst 279.8 ps against 320 at SS); clock pins 51.2 ps at TT, port skew 40.4 ps at SS against 55.6 (met; run 30); `scan_out[32]` within its limit since the port repeaters (531.6 ps in run 28) | `runs/30-top.rst` |
 | top DRC, LVS, routing | clean | 0 router violations after 9 rounds; LVS and routing clean; DRC clean on the deck's 436 of 2,178 windows, 474,168 markers in 17 stock rules aside (run 28) | `runs/28-release.rst` |
 | top equivalence, gate simulation, structure, grid | clean | pass (run 28); the grid and IR checks passed every item | `runs/28-release.rst` |
 | top static IR drop | 2% | 0.67% on VDD (4.68 mV), 0.65% on VSS (4.54 mV) (run 28) | `runs/28-release.rst` |
 | power, sustained workload | | 101.07 mW, 92.61 mW of it in the tiles (5.788 mW each) (run 28) | `signoff run`, power |
-| scan shift | every chain | top 35 of 35 chains (82,173 scan flops: 32 tile chains of 2,313 and 2,314, top chains 32 and 33 of 4,004 and 4,054, chain 34 of 83 on `pclk`), tile 2 of 2 (runs 28 and 29) | `scripts/scan_shift.sh` |
-| flat timing across both levels | 0 | func setup -105.2 ps at SS (74 endpoints: 2 in the top, 72 across the tile boundary); hold met at SS and FF in both modes (+8.4 ps at FF); shift setup met (not met; run 29) | `scripts/flat_timing.sh` |
+| scan shift | every chain | top 35 of 35 chains (82,173 scan flops: 32 tile chains of 2,313 and 2,314, top chains 32 and 33 of 4,004 and 4,054, chain 34 of 83 on `pclk`), tile 2 of 2 (runs 28 to 30) | `scripts/scan_shift.sh` |
+| flat timing across both levels | 0 | func setup -51.9 ps at SS (11 endpoints, all across the tile boundary); hold met at SS and FF in both modes (+9.2 ps at FF); shift setup met (not met; run 30) | `scripts/flat_timing.sh` |
 
 NUM_CLASSES is 6, the value in the accepted range of 6 to 10 that comes
 nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
@@ -124,58 +125,55 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
 - Tile: signed off (SIGNOFF PASS in run 28, as in runs 19 and 26), at
   60.6% utilization in a die under its 9,750 um2 goal.
 - Top routing, LVS and DRC: 0 router violations, LVS clean and DRC clean
-  on the deck's windows since run 26 (runs 28 and 29; run 29 after the
-  ECO: 436 windows, 2,656 s).
+  on the deck's windows since run 26 (runs 28 to 30; run 30 after two
+  ECO rounds: the deck's 258 rules, 3,127 s).
 - Top clock: clock-pin slew at most 60 ps at TT at every register, port
   skew within 55.6 ps at SS, the tiles' insertion balanced (since run 27;
-  run 29: 52.9 ps and 43.3 ps).
+  run 30: 51.2 ps and 40.4 ps).
 - Top grid and IR: the chain-end buffers' supply pins are on the grid
   since the tree step connects them (51d82fc); 0.67% drop on VDD (runs 28
-  and 29).
+  to 30).
 - Top structure, equivalence, the RTL comparison, gate simulation,
   crossings, power, macros, constraints and exceptions: pass (run 28).
 - Ports: `lat_*` come straight from flops (run 19); `scan_in` hold met
   by free-running chain ends (run 27).
 - Hand-off views: `make views` writes every view (run 28, 239 s).
-- Top hold: met at every corner after the ECO stage (run 29: +5.9 ps at
+- Top hold: met at every corner after the ECO stage (run 30: +8.7 ps at
   FF, +22.1 ps at SS; -5.2 ps at FF in release 1.0).
-- Sign-off record: the top's figures were recorded again from run 29's
-  sign-off (`signoff run --record`, `runs/signoff.csv`), which put the
-  figures of run 21's outline and the ECO in place of those of run 18.
+- Top slew and capacitance: no miss at any corner after two ECO rounds
+  (run 30); run 29's two tile inputs behind one buffer that its ECO had
+  sized for no wire are within the view's 250 ps.
+- Sign-off record: the top's figures were recorded from run 30's sign-off
+  (`signoff run --record`, `runs/signoff.csv`).
 - `scan_out[32]` slew: within its limit since the repeaters on the
   `scan_out` port nets (run 29; 531.6 ps in release 1.0).
 - Top ECO stage: its routing of the changed nets converges (0 violations
-  in 9 rounds on release 1.0's top, side run 29-e1; in 13 rounds in run
-  29), and sign-off reads its own setup figure; it is part of `make
-  signoff`.
+  in 9 rounds on release 1.0's top, side run 29-e1; in 12 and 14 rounds
+  in run 30's two rounds), and sign-off reads its own setup figure to the
+  digit; it is part of `make signoff`.
 
 ## Open items
 
 Each stands in `signoff/pending` too.
 
-- Top setup after routing: -92.2 ps at SS (64 endpoints, 1.66 ns in all)
-  after the ECO stage (run 29). The two worst endpoints and the two slew
-  misses hang on one net, `bitstream/beat_data[108]` to the tiles, behind
-  `wire25285`, a BUFx2 that the ECO's slew repair put on the net, sized
-  for its estimated wires, which drives 42.2 fF at 277.7 ps once routed.
-  The others are return-crossbar paths between tiles at up to -77.0 ps.
-  The ECO repairs on the routed wires of the unchanged nets, but its new
-  and changed nets take estimated wires until they are routed, and the
-  routed ones are longer, as they were for the flow's repair on the
-  global routes (release 1.0: x1 drivers into 14 fF). Before the ECO run
-  29 read -73.1 ps at 216 endpoints (release 1.0: -107.1 ps at 202).
-- Top slew: `tiles[8]` and `tiles[9]` `beat_data[108]` at 291.4 and
-  285.3 ps at SS, against the 250 ps limit on the tile's inputs, on the
-  same net (run 29).
-- Flat timing across both levels: func setup -105.2 ps at SS (74
-  endpoints: 2 in the top at up to -39.0 ps, 72 across the tile boundary,
-  the worst on the same `beat_data[108]` net into `tiles[14]`, which
-  sign-off of the top read at -92.2 ps against the tile's tables); hold
-  met in both modes at SS and FF (+8.4 ps at FF); shift setup met (run
-  29). No path that stays inside a tile misses (+12.8 ps). Since 880ca71
-  a failing path that leaves its tile and comes back counts as crossing
-  the boundary: release 1.0's one path "inside a tile" (-24.4 ps) ran out
-  through the return crossbar into its own tile (side run 29-f1).
+- Top setup after routing: -38.5 ps at SS (7 endpoints, 0.119 ns in
+  all) after two ECO rounds (run 30). The worst run from
+  `bitstream/beat_data[64]` and its neighbours into `tiles[14]` and
+  `tiles[15]`, the far east of the die, through some 15 repeaters; one
+  return-crossbar path into `tiles[1]` reads -21.2 ps. Cause: each round
+  times the nets that it changes or adds on the placement estimate until
+  they are routed, and extraction finds 1.165 times the estimate's wire
+  capacitance on the top's nets (11,248 nets of 5 fF or more), so the
+  second round read +13.7 ps after repair and -38.5 ps once routed. Run
+  29's one round, which timed its changed nets with no wire at all,
+  left -92.2 ps at 64 endpoints (release 1.0: -107.1 ps at 202).
+- Flat timing across both levels: func setup -51.9 ps at SS (11
+  endpoints, all across the tile boundary, the worst the same
+  `beat_data[64]` into `tiles[14]`); nothing in the top (+17.3 ps) or
+  inside a tile (+12.8 ps) misses; hold met in both modes at SS and FF
+  (+9.2 ps at FF); shift setup met (run 30). Since 880ca71 a failing path
+  that leaves its tile and comes back counts as crossing the boundary
+  (side run 29-f1).
 - Own check `scan-shift-test`, case `cut`: it feeds the shift input of
   the middle flop of the tile's chain 0 from that flop's D net, which,
   since the chains were ordered by clock leaf, is the port register at
