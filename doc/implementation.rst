@@ -786,7 +786,11 @@ broadcast from ``bitstream/beat_data[64]`` into ``tiles[14]`` through 15
 repeaters, the repeater stages take 829.7 ps routed against 770.9 ps on
 the estimate. The tile's ECO stage reads its parasitics the same way and
 has the same gap (its log warns EST-0027); its result passes sign-off,
-so it was left unchanged.
+so it was left unchanged. A third round with the estimate's signal wire
+capacitance scaled by the ratio that the round measures on its own routed
+database (side run 30-e1, outside the flow) read +15.3 ps after repair and
+-26.4 ps once routed, 41.7 ps apart against 68.2 ps without the scale,
+and sign-off read -10.4 ps at 2 endpoints (``runs/30-side.rst``).
 
 On run 27 the stage routed every signal net again on its guides
 (``TOP_ECO_REROUTE_ALL`` = 1, now 0). That routing converged (0

@@ -166,7 +166,10 @@ Each stands in `signoff/pending` too.
   capacitance on the top's nets (11,248 nets of 5 fF or more), so the
   second round read +13.7 ps after repair and -38.5 ps once routed. Run
   29's one round, which timed its changed nets with no wire at all,
-  left -92.2 ps at 64 endpoints (release 1.0: -107.1 ps at 202).
+  left -92.2 ps at 64 endpoints (release 1.0: -107.1 ps at 202). Side
+  run 30-e1 (`runs/30-side.rst`) ran a third round with the estimate's
+  wire capacitance scaled by that ratio, outside the flow: sign-off
+  without DRC read -10.4 ps at 2 endpoints, hold met and no slew miss.
 - Flat timing across both levels: func setup -51.9 ps at SS (11
   endpoints, all across the tile boundary, the worst the same
   `beat_data[64]` into `tiles[14]`); nothing in the top (+17.3 ps) or
