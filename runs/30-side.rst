@@ -49,7 +49,34 @@ Sign-off (``build/signoff/e30`` of the scratch build):
 - ``lvs``, ``ir``, ``clocks``, ``power``, ``gatesim``, ``equiv``,
   ``grid``, ``macros``, ``constraints`` and the rest that ran: pass.
 
-Not done: the scale is not in the flow, no make signoff ran with it, and
-the DRC did not run on this layout. A fourth round with the same scale
-was started on this result (side run 30-e2) and had not ended when this
-record was written.
+Side run 30-e2: a fourth round
+------------------------------
+
+The same round again on side run 30-e1's result (``eco_3.odb`` and its
+extracted parasitics; the ratio measured there was 1.1652 over 11,268
+nets), at a lower scheduling priority::
+
+    before repair        setup -26.4 ps (with the tiles' uncertainty), hold +13.2 ps
+    after setup repair   -37.3 ps (TNS from -0.064 to -0.041 ns): repair made the worst endpoint worse
+    to route again       139 changed nets (50 cells added, 24 resized), 334 nets of neighbours
+    router violations    47,324  13,173  10,441  1,159  344  220  149  67  66  66  65  65  13  7  3  3  0
+    after routing        -11.2 ps with the tiles' uncertainty, +4.8 ps without (TNS 0), hold +12.1 ps, 0 slew
+    time                 5,591 s
+
+Sign-off without the DRC, RTL, bench, coverage and mutation checks
+(``--only``, 10 jobs, ``build/signoff/e30r4`` of the scratch build):
+
+- ``slack``: every timing item met; the check failed only because the
+  scratch clone's pending row had nothing left to fail under it. Setup
+  +4.8 ps at SS, +142.3 ps at TT, +202.0 ps at FF; hold +21.9 ps at SS,
+  +19.9 ps at TT, +7.9 ps at FF.
+- ``electrical``: no slew or capacitance miss (failed only on its stale
+  row).
+- ``grid``, ``parasitics``, ``corners``, ``macros``, ``gatesim``,
+  ``power``, ``equiv``, ``structure`` and the rest that had ended when
+  this record was written: pass.
+
+Not done: the scale is not in the flow, no make signoff ran with it, the
+DRC did not run on these layouts, and flat timing did not run on them.
+Four rounds (two without the scale, two with it) took about 5.5 hours at
+10 threads.

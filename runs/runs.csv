@@ -102,3 +102,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 30,top,signoff,-38.5,-119,8.7,,0,47547,7505.3,"SIGNOFF FAIL, 27 passed; open: slack (beat_data[64] into tiles[14], 7 endpoints); electrical failed only on its stale row (met: no slew or capacitance miss); DRC clean (3127 s); hold met everywhere; 101.10 mW; --record"
 30,top,flat,-51.9,-227.0,9.2,,,645259,,"make flat after the two ECO rounds, 1058 s: func SS 11 failing, all across the tile boundary; top +17.3, inside a tile +12.8; hold met in both modes at SS and FF; shift met"
 30-e1,top,eco,-10.4,-20,7.2,,,,,"third ECO round on run 30's top with the estimate's signal wire capacitance scaled by the routed-to-estimated ratio (1.1654 over 11248 nets), 10 threads, 5390 s: 72 cells added, 34 resized; repair +15.3 ps, routed -26.4 ps with the tiles' uncertainty (run 30's round 2 without the scale: +13.7 and -54.5); sign-off without DRC: setup -10.4 ps at SS (2 endpoints, beat_data[27] and [42] into tiles[14]), hold met (+7.2 ps at FF), no slew miss"
+30-e2,top,eco,4.8,0,7.9,,,,,"fourth ECO round, on 30-e1, same scale (1.1652 over 11268 nets), 5591 s: 50 cells added, 24 resized; its repair made the worst endpoint worse (-26.4 to -37.3 ps with the tiles' uncertainty); routed +4.8 ps; sign-off without DRC: every timing item met (setup +4.8 ps at SS, hold +7.9 ps at FF), no slew miss; slack and electrical failed only on the scratch clone's stale pending rows"

@@ -169,7 +169,11 @@ Each stands in `signoff/pending` too.
   left -92.2 ps at 64 endpoints (release 1.0: -107.1 ps at 202). Side
   run 30-e1 (`runs/30-side.rst`) ran a third round with the estimate's
   wire capacitance scaled by that ratio, outside the flow: sign-off
-  without DRC read -10.4 ps at 2 endpoints, hold met and no slew miss.
+  without DRC read -10.4 ps at 2 endpoints, hold met and no slew miss;
+  a fourth such round (side run 30-e2) met every timing item of sign-off
+  without DRC (setup +4.8 ps at SS, hold +7.9 ps at FF). Neither is in
+  the flow yet, and neither layout has been through the DRC or flat
+  timing.
 - Flat timing across both levels: func setup -51.9 ps at SS (11
   endpoints, all across the tile boundary, the worst the same
   `beat_data[64]` into `tiles[14]`); nothing in the top (+17.3 ps) or
