@@ -12,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from gen_cases import CASES, FILES, PACKAGE, TITLE, CASE_BUILDERS
 from ymir_encoder import FAULTS, LARGE_FAULT, Encoder
 from ymir_model import (
-    CDF, CLASS_MAP, CTRL, GAIN, POSITIONS, STAGE_VECTORS, THRESHOLD, DeadlockError,
+    BEAT_PLACES, CDF, CLASS_MAP, CTRL, GAIN, POSITIONS, STAGE_VECTORS, THRESHOLD, DeadlockError,
     ModelError, YmirModel, escape_bits, nibbles, pack_par, read_hex, read_num_classes,
     reconstruct, run_case, unpack_beat, pack_beat, unpack_lat,
 )
@@ -112,7 +112,7 @@ def test_flips(num_classes):
         beats[position] ^= 1 << 127
         check(f"flip of beat {position} bit 127 in {name} is seen", flipped_detected(num_classes, words, beats))
 
-    # Send two beats of one substream early, so they block the port
+    # Send as many beats of one substream early as it has places, so they block the port
     try:
         words = load_case("workload")
     except Exception as error:
@@ -120,7 +120,7 @@ def test_flips(num_classes):
         return
     beats = list(words["bs.hex"])
     substream, _ = unpack_beat(beats[0])
-    later = [i for i in range(1, len(beats)) if unpack_beat(beats[i])[0] == substream][:2]
+    later = [i for i in range(1, len(beats)) if unpack_beat(beats[i])[0] == substream][:BEAT_PLACES]
     moved = [beats[i] for i in later]
     for i in reversed(later):
         del beats[i]

@@ -1,7 +1,7 @@
 # Ymir-LED bitstream encoder
 
 from ymir_model import (
-    BEAT_BITS, ESCAPE, MAX_PREFIX_ZEROS, MAX_RESIDUAL, POSITIONS, RANGE_LOW, RANGE_START, SUBSTREAMS,
+    BEAT_BITS, BEAT_PLACES, ESCAPE, MAX_PREFIX_ZEROS, MAX_RESIDUAL, POSITIONS, RANGE_LOW, RANGE_START, SUBSTREAMS,
     UNIFORM_CDF, ModelError, escape_bits, nibbles, pack_beat, thresholds,
 )
 
@@ -209,13 +209,15 @@ class Encoder:
         """All beats in lookahead order, as bs.hex words."""
         if self.image is not None:
             self.end_image()
-        # Place each beat by the symbol that first needs the beat before it
+        # Place each beat by the symbol that first needs the beat two before it
         previous = {}
         placed = []
         for beat in sorted(self.pending_beats, key=lambda beat: (beat[1], beat[2], beat[3])):
             substream = beat[1]
-            placed.append((previous.get(substream, (-1, -1)), *beat))
-            previous[substream] = beat[0]
+            needs = previous.setdefault(substream, [])
+            lead = needs[-(BEAT_PLACES - 1)] if len(needs) >= BEAT_PLACES - 1 else (-1, -1)
+            placed.append((lead, *beat))
+            needs.append(beat[0])
         ordered = [entry[1:] for entry in sorted(placed, key=lambda entry: (entry[0], *entry[1:5]))]
         self.stats["beats"] = len(ordered)
         return [pack_beat(substream, data) for _, substream, _, _, data in ordered]

@@ -41,8 +41,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # The spine and the channels take what the outline leaves. With the 2:1
 # ratio, plain channels and end strips of at most 12 um bound the die
 # width, and so its height: a spine of 53.4 um and channels of 11.9 um give
-# a die of 657.72 x 328.86 um (216,298 um2 of the 221,000 goal), channels
-# of 11.92 um and end strips of about 11.75 um. At 45 um the gain
+# a die of 675.00 x 337.50 um, channels of 11.92 um and end strips of about
+# 11.75 um. At 45 um the gain
 # registers' own wiring overflowed the register region (2,054 gcell edges
 # at global routing, run 20 D).
 export YMIR_SPINE_UM = 53.4

@@ -31,8 +31,8 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # Floorplan
-export DIE_AREA = 0 0 68.58 136.62
-export CORE_AREA = 0.54 1.08 68.04 135.54
+export DIE_AREA = 0 0 70.74 140.94
+export CORE_AREA = 0.54 1.08 70.20 139.86
 export MAX_ROUTING_LAYER = M5
 export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan_replace.tcl

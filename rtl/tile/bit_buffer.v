@@ -33,60 +33,81 @@ module bit_buffer (
 );
 
     // Place state of each slot
-    reg [3:0] head;
     reg [1:0] held [0:3];
     reg [6:0] pointer [0:3];
     reg [1:0] need [0:3];
     reg [1:0] pending [0:3];
 
-    wire [127:0] place [0:7];
+    wire [127:0] place [0:11];
+    wire [3:0]   freed;
+    wire [3:0]   written;
 
-    // Beat registers, one gate each
+    // Beat registers, one gate each. Place 0 of a slot holds its oldest beat
+    // and place 1 the next one, so that the bit window reads them without a
+    // head pointer. A freed beat moves the others down one place.
     genvar s;
     genvar p;
     generate
         for (s = 0; s < 4; s = s + 1) begin : slot_places
-            for (p = 0; p < 2; p = p + 1) begin : place_row
-                wire tail = head[s] ^ held[s][0];
-                wire write_enable = beat_valid & (beat_slot == s) & ~slot_error[s] & (tail == p);
+            wire [1:0] write_place = held[s] - {1'b0, freed[s]};
+
+            for (p = 0; p < 3; p = p + 1) begin : place_row
+                wire write_here = written[s] & (write_place == p);
+                wire shift_in = freed[s] & (held[s] > p + 1);
                 wire place_clk;
                 reg [127:0] data;
 
                 clock_gate gate (
                     .clk         (clk),
-                    .enable      (write_enable),
+                    .enable      (write_here | shift_in),
                     .test_enable (scan_en),
                     .gated_clk   (place_clk)
                 );
 
-                always @(posedge place_clk) begin
-                    data <= beat_data;
+                // Select from the held count alone, so that the late freed
+                // flag reaches only the gate and not the 128 data muxes. A
+                // place above the held beats is written, one below shifts.
+                if (p < 2) begin : shifted
+                    always @(posedge place_clk) begin
+                        data <= (held[s] > p + 1) ? place[s*3 + p + 1] : beat_data;
+                    end
+                end else begin : last
+                    always @(posedge place_clk) begin
+                        data <= beat_data;
+                    end
                 end
 
-                assign place[s*2 + p] = data;
+                assign place[s*3 + p] = data;
             end
         end
     endgenerate
 
     // Stage start bits and state of the starting slot
-    wire         start_head = head[start_slot];
-    wire [127:0] start_head_data = place[{start_slot, start_head}];
-    wire [127:0] start_next_data = place[{start_slot, ~start_head}];
+    wire [127:0] start_head_data = place[start_slot*3];
+    wire [127:0] start_next_data = place[start_slot*3 + 1];
 
     assign start_pointer = pointer[start_slot];
     assign start_held = held[start_slot];
     assign start_bits = (start_pointer == 7'd0) ? start_head_data[127:112] : start_next_data[127:112];
 
     // Renormalization window, 12 bits from the pointer
-    wire         window_head = head[window_slot];
     wire [6:0]   window_pointer = pointer[window_slot];
-    wire [127:0] window_head_data = place[{window_slot, window_head}];
-    wire [127:0] window_next_data = place[{window_slot, ~window_head}];
+    wire [127:0] window_head_data = place[window_slot*3];
+    wire [127:0] window_next_data = place[window_slot*3 + 1];
     wire [138:0] window_source = {window_head_data, window_next_data[127:117]};
     wire [138:0] window_shifted = window_source << window_pointer;
     wire [11:0]  window_after_start = (window_pointer == 7'd0) ? window_head_data[111:100] : window_next_data[111:100];
 
     assign window_bits = window_stage_start ? window_after_start : window_shifted[138:127];
+
+    // Beats taken and beats freed by a committed step
+    genvar t;
+    generate
+        for (t = 0; t < 4; t = t + 1) begin : slot_flags
+            assign written[t] = beat_valid & (beat_slot == t) & ~slot_error[t];
+            assign freed[t] = advance_valid & (advance_slot == t) & advance_end[7];
+        end
+    endgenerate
 
     integer i;
     integer n;
@@ -112,10 +133,8 @@ module bit_buffer (
     end
 
     // Next place counts and freed credits
-    reg [3:0] written;
     reg [3:0] dropped;
     reg [3:0] advance;
-    reg [3:0] freed;
     reg [3:0] stalled;
     reg [1:0] released [0:3];
     reg [1:0] held_next [0:3];
@@ -123,10 +142,8 @@ module bit_buffer (
 
     always @(*) begin
         for (i = 0; i < 4; i = i + 1) begin
-            written[i] = beat_valid & (beat_slot == i[1:0]) & ~slot_error[i];
             dropped[i] = beat_valid & (beat_slot == i[1:0]) & slot_error[i];
             advance[i] = advance_valid & (advance_slot == i[1:0]);
-            freed[i] = advance[i] & advance_end[7];
             stalled[i] = stall_valid & (stall_slot == i[1:0]);
 
             // A substream in error gives back every place that it holds
@@ -150,7 +167,6 @@ module bit_buffer (
 
     always @(posedge clk) begin
         if (reset) begin
-            head <= 4'd0;
             last_return <= 2'd0;
             beat_credit_valid <= 1'b0;
             beat_credit_slot <= 2'd0;
@@ -166,7 +182,6 @@ module bit_buffer (
             if (return_any) begin
                 last_return <= return_slot;
             end
-            head <= head ^ freed;
             for (n = 0; n < 4; n = n + 1) begin
                 held[n] <= held_next[n];
                 need[n] <= need_next[n];

@@ -94,7 +94,7 @@ module decoder (
         s2_stage_start <= start_stage;
         s2_held <= start_held;
         s2_cdf <= start_cdf;
-        s2_short <= start_stage & ((start_held == 2'd0) | ((start_pointer != 7'd0) & (start_held != 2'd2)));
+        s2_short <= start_stage & ((start_held == 2'd0) | ((start_pointer != 7'd0) & ~start_held[1]));
         if (start_stage) begin
             s2_begin <= (start_pointer == 7'd0) ? 8'd16 : 8'd144;
             s2_range <= 15'h7fff;
@@ -305,7 +305,7 @@ module decoder (
     wire [7:0]  end_position = s4_begin + {4'd0, shift_taken};
 
     // The step commits only when every bit that it takes was held when it started
-    wire bits_held = ~s4_short & ((s4_held == 2'd2) | ((s4_held == 2'd1) & (end_position <= 8'd128)) | (end_position == 8'd0));
+    wire bits_held = ~s4_short & (s4_held[1] | ((s4_held == 2'd1) & (end_position <= 8'd128)) | (end_position == 8'd0));
 
     wire decode_commit = s4_valid & ~s4_error & bits_held;
     wire error_enter = decode_commit & s4_fault;

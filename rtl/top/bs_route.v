@@ -74,7 +74,7 @@ module bs_route (
         skid_substream <= bs_substream;
     end
 
-    // Beat credits, two for each substream
+    // Beat credits, three for each substream
     genvar substream;
     generate
         for (substream = 0; substream < 64; substream = substream + 1) begin : credits
@@ -89,7 +89,7 @@ module bs_route (
 
             always @(posedge clk) begin
                 if (!reset_n) begin
-                    count <= 2'd2;
+                    count <= 2'd3;
                     available <= 1'b1;
                 end else begin
                     count <= count_next;
