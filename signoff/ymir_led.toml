@@ -43,7 +43,7 @@ reason = "held in pclk from the request toggle until the acknowledge returns, an
 [[crossing]]
 scheme = "qualified"
 from = ["bridge.core_rdata", "bridge.core_error"]
-reason = "held in core_clk from the acknowledge toggle until the next request, and taken in pclk only on the synchronized acknowledge toggle"
+reason = "loaded in core_clk only with a response, ahead of the acknowledge toggle, and changed by no reset, so they are held from the toggle until the next request. pclk takes them three edges after the toggle moved, and only while the synchronized core reset is low"
 
 # Resets, each released through a synchronizer in both domains
 [[crossing]]

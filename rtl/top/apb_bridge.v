@@ -40,6 +40,7 @@ module apb_bridge (
 
     wire request_sync;
     wire acknowledge_sync;
+    reg  acknowledge_seen;
 
     // pclk end
 
@@ -73,7 +74,16 @@ module apb_bridge (
         .data_out (acknowledge_sync)
     );
 
-    // Refuse at once while the core is in reset
+    // Take the acknowledge one pclk edge after its synchronizer. A core
+    // reset clears the acknowledge toggle after core_rst_n falls, and
+    // core_reset_at_apb follows core_rst_n through two stages, so with the
+    // third stage the reset is always seen no later than an acknowledge
+    // that it made.
+    always @(posedge pclk) begin
+        acknowledge_seen <= acknowledge_sync;
+    end
+
+    // Refuse while the core is in reset
     always @(posedge pclk) begin
         if (!apb_reset_n) begin
             state <= IDLE;
@@ -93,7 +103,7 @@ module apb_bridge (
                     if (core_reset_at_apb) begin
                         state <= DONE;
                         apb_pslverr <= 1'b1;
-                    end else if (acknowledge_sync == request_toggle) begin
+                    end else if (acknowledge_seen == request_toggle) begin
                         state <= DONE;
                         apb_prdata <= core_rdata;
                         apb_pslverr <= core_error;
@@ -119,16 +129,12 @@ module apb_bridge (
 
     assign request_abort = apb_reset_at_core;
 
-    // Reset the read data to an error, so that an acknowledge cleared by a
-    // core reset completes the pending access with apb_pslverr.
     always @(posedge core_clk) begin
         if (!core_reset_n) begin
             request_seen <= 1'b0;
             acknowledge_toggle <= 1'b0;
             core_busy <= 1'b0;
             request_valid <= 1'b0;
-            core_rdata <= 32'd0;
-            core_error <= 1'b1;
         end else if (apb_reset_at_core) begin
             request_seen <= 1'b0;
             acknowledge_toggle <= 1'b0;
@@ -144,9 +150,16 @@ module apb_bridge (
             if (core_busy && response_valid) begin
                 acknowledge_toggle <= request_seen;
                 core_busy <= 1'b0;
-                core_rdata <= response_rdata;
-                core_error <= response_error;
             end
+        end
+    end
+
+    // Read data and error change only with a response, never on a reset, so
+    // that they stand still while the pclk end may capture them.
+    always @(posedge core_clk) begin
+        if (core_reset_n && !apb_reset_at_core && core_busy && response_valid) begin
+            core_rdata <= response_rdata;
+            core_error <= response_error;
         end
     end
 
