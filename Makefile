@@ -163,17 +163,20 @@ flat:
 	FLAT_SUMMARY=$(BUILD)/flat/summary.rst scripts/flat_timing.sh
 
 # Every level from RTL to GDS, then sign-off and the own checks. The tile's
-# run must come first, because the top's run judges it. Each own check runs
-# even when one before it fails (-k), and make still ends in failure: in
-# release 1.0 a failed case of scan-shift-test kept flat timing from
-# running. The top is signed off after its ECO stage (top-eco), which
-# repairs the last misses on the routed wires and routes only the changed
-# nets again: on release 1.0's top it took setup at SS from -107.1 ps to
-# -36.4 ps, and sign-off read the stage's own figure (side run 29-e1).
+# run must come first, because the top's run judges it. Every level and
+# every own check runs even when one before it fails, and the target ends
+# in failure when any of them failed. SIGNOFF OPEN exits 0 and counts as
+# passed. The top is signed off after its ECO stage (top-eco), which
+# repairs the last misses on the routed wires.
 signoff: tile-abstract top-eco
-	-$(SIGNOFF) run signoff/ymir_tile.toml -j 12
-	-$(SIGNOFF) run signoff/ymir_led.toml -j 12
-	$(MAKE) -k --no-print-directory xcheck targets targets-test scan-shift scan-shift-test flat
+	@failed=""; \
+	$(SIGNOFF) run signoff/ymir_tile.toml -j 12 || failed="$$failed ymir_tile"; \
+	$(SIGNOFF) run signoff/ymir_led.toml -j 12 || failed="$$failed ymir_led"; \
+	for check in xcheck targets targets-test scan-shift scan-shift-test flat; do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and every own check passed"
 
 # Own checks of the layout targets that sign-off does not measure
 TARGETS_WORK := $(BUILD)/targets
