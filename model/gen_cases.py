@@ -667,6 +667,24 @@ def case_config(num_classes):
     return case
 
 
+def case_stage_rate(num_classes):
+    case = Case("stage_rate", num_classes, 110)
+    rng = case.rng
+
+    # Give every class the uniform table. A symbol then takes 4 bits, or 3 at a stage start where
+    # R = 0xFFFF can leave a width of 4096.
+    uniform = [256] * 16
+    gains = {channel: rng.randrange(0x0C0, 0x1C1) for channel in range(32)}
+    case.configure(0, 256, ramp_class_map(0, num_classes), [uniform] * num_classes, gains)
+    case.run([case.vector(v % 32, escapes=False) for v in range(700)])
+
+    # Report the stage data of the two full stages
+    case.encoder.end_image()
+    lengths = sorted({length for _, stage, _, length in case.encoder.chunk_lengths if stage < 2})
+    case.notes.append(f"stage data of {' or '.join(map(str, lengths))} bits a substream in each full stage")
+    return case
+
+
 CASE_BUILDERS = {
     "latency": case_latency,
     "workload": case_workload,
@@ -677,6 +695,7 @@ CASE_BUILDERS = {
     "images": case_images,
     "skew": case_skew,
     "config": case_config,
+    "stage_rate": case_stage_rate,
 }
 
 

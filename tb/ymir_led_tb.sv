@@ -56,6 +56,15 @@ module ymir_led_tb;
     localparam int WARM_UP = 256;
     localparam int WINDOW = 2048;
 
+    // Stage boundary run
+    localparam int EARLY_BEATS = 64;
+    localparam int BOUNDARY_FIRST = 240;
+    localparam int BOUNDARY_LAST = 660;
+
+    // Core reset sweep across the end of a read
+    localparam int SWEEP_PCLK_BEFORE = 5;
+    localparam int SWEEP_PCLK_AFTER = 1;
+
     // Ports
     logic         core_clk = 1'b0;
     logic         core_rst_n = 1'b0;
@@ -184,6 +193,7 @@ module ymir_led_tb;
     longint window_last = 0;
     int warm_index = WARM_UP;
     int window_length = WINDOW;
+    real boundary_rate = 0.0;
 
     // Resets and ENABLE
     bit checks_armed = 1'b0;
@@ -216,6 +226,7 @@ module ymir_led_tb;
     bit inject_answered = 1'b0;
     logic [15:0] inject_value = '0;
     real inject_delay = 0.0;
+    logic [31:0] inject_read = '0;
     real inject_gap = 0.0;
     real core_reset_length = 0.0;
     real core_reset_asserted_at = 0.0;
@@ -224,6 +235,7 @@ module ymir_led_tb;
     // APB access record
     bit apb_abort = 1'b0;
     realtime apb_done_at = -1.0;
+    realtime access_began_at = -1.0;
     bit access_began_in_core_reset = 1'b0;
     longint access_began_core_edges = 0;
     longint access_began_apb_edges = 0;
@@ -610,6 +622,7 @@ module ymir_led_tb;
         access_began_in_core_reset = !core_rst_n;
         access_began_core_edges = pclk_edges_after_core_release;
         access_began_apb_edges = pclk_edges_after_apb_release;
+        access_began_at = $realtime;
         access_cycles = 1;
 
         // Access phase
@@ -1338,6 +1351,187 @@ module ymir_led_tb;
         expect_read(REG_STAGE_VECTORS, {16'h0, probe_value}, SERVED, {context_text, ", read later"});
     endtask
 
+    // Full rate across stage boundaries
+
+    task automatic test_stage_rate();
+        int first;
+        int enable_index;
+        int stage_length;
+        int stage_first;
+        int gap;
+        int stalls [int];
+        int longest [int];
+        int longest_before [int];
+        longint span;
+
+        if (vector_count <= BOUNDARY_LAST)
+            stop_bench($sformatf("the case holds %0d vectors, too few for a window up to vector %0d",
+                                 vector_count, BOUNDARY_LAST));
+        first = first_run_index();
+        enable_index = -1;
+        for (int index = 0; index < first; index++)
+            if (ops[1 + index][47:44] == OP_WRITE && ops[1 + index][43:32] == REG_CTRL && ops[1 + index][0])
+                enable_index = index;
+        if (enable_index < 0)
+            stop_bench("the case sets no CTRL.ENABLE ahead of its first RUN");
+
+        // Configure, and let the first beats in before ENABLE
+        run_ops(0, enable_index);
+        stage_length = probe_value == 16'h0 ? 65536 : int'(probe_value);
+        wait (beats_accepted >= EARLY_BEATS);
+        $display("%0d beats taken before CTRL.ENABLE, core cycle %0d", beats_accepted, cycle);
+        run_ops(enable_index, op_count);
+        check_case_end();
+
+        // Count the cycles with par_ready low in each stage of the window
+        for (int vector = BOUNDARY_FIRST + 1; vector <= BOUNDARY_LAST; vector++) begin
+            stage_first = stage_length * (vector / stage_length);
+            gap = int'(accept_cycle[vector] - accept_cycle[vector - 1]) - 1;
+            if (!stalls.exists(stage_first)) begin
+                stalls[stage_first] = 0;
+                longest[stage_first] = 0;
+                longest_before[stage_first] = vector;
+            end
+            stalls[stage_first] += gap;
+            if (gap > longest[stage_first]) begin
+                longest[stage_first] = gap;
+                longest_before[stage_first] = vector;
+            end
+        end
+        foreach (stalls[at])
+            $display("stage from vector %0d: par_ready low for %0d cycles in the window, longest wait %0d cycles before vector %0d",
+                     at, stalls[at], longest[at], longest_before[at]);
+
+        span = accept_cycle[BOUNDARY_LAST] - accept_cycle[BOUNDARY_FIRST] + 1;
+        boundary_rate = 1000.0 * (BOUNDARY_LAST - BOUNDARY_FIRST + 1) / real'(span);
+        $display("vectors %0d to %0d accepted in %0d cycles, %0.1f per kcycle", BOUNDARY_FIRST, BOUNDARY_LAST, span,
+                 boundary_rate);
+        if (span != BOUNDARY_LAST - BOUNDARY_FIRST + 1)
+            fail($sformatf("vectors %0d to %0d took %0d cycles, so a vector was not accepted in every cycle across the stage boundaries",
+                           BOUNDARY_FIRST, BOUNDARY_LAST, span));
+    endtask
+
+    // Stage boundary case after the peak case, from a core reset
+    task automatic stage_rate_after_reset();
+        $display("case stage_rate after a core reset");
+        assert_core_reset();
+        load_case("stage_rate");
+        scan_expected_errors();
+        #(RESET_NS);
+        release_core_reset();
+        repeat (4) @(posedge pclk);
+        beats_enabled = 1'b1;
+        test_stage_rate();
+    endtask
+
+    // Core reset swept across the end of a read
+
+    function automatic void report_sweep_run(input real from, input real to, input int length, input string label);
+        $display("  core_rst_n at %7.3f to %7.3f ns: %s (%0d)", from, to, label, length);
+    endfunction
+
+    task automatic test_reset_read();
+        int first;
+        int count;
+        int offsets;
+        int served;
+        int refused;
+        int wrong;
+        int run_length;
+        real step;
+        real earliest;
+        real offset;
+        real reference;
+        real run_from;
+        real run_to;
+        logic [15:0] value;
+        string label;
+        string run_label;
+
+        // Offsets from the end of a reset-free read, over the pclk cycles in which its acknowledge
+        // and read data cross. The step is a core_clk period plus DRIVE_NS, so that core_rst_n
+        // falls at a new phase of core_clk each time and never on one of its edges.
+        step = core_period_ns + DRIVE_NS;
+        earliest = -SWEEP_PCLK_BEFORE * 2.0 * PCLK_HALF_NS;
+        offsets = int'($floor((SWEEP_PCLK_AFTER * 2.0 * PCLK_HALF_NS - earliest) / step)) + 1;
+        $display("core_rst_n swept over %0d offsets from %0.3f ns in steps of %0.3f ns, relative to the end of a read",
+                 offsets, earliest, step);
+        served = 0;
+        refused = 0;
+        wrong = 0;
+        run_length = 0;
+
+        for (int index = 0; index < offsets; index++) begin
+            offset = earliest + index * step;
+            value = 16'hFFFF - 16'(index);
+
+            // Configure and measure a reference read
+            expect_write(REG_STAGE_VECTORS, {16'h0, value}, SERVED, "sweep setup");
+            expect_read(REG_STAGE_VECTORS, {16'h0, value}, SERVED, "sweep reference read");
+            if (apb_done_at < access_began_at)
+                stop_bench("the reference read did not end");
+            reference = apb_done_at - access_began_at;
+
+            // Read again and assert core_rst_n at the offset from its expected end
+            inject_delay = reference + offset;
+            if (inject_delay < 0.0)
+                stop_bench("the sweep starts before the read");
+            fork
+                apb_transfer(1'b0, REG_STAGE_VECTORS, 32'h0, inject_outcome, inject_read);
+                begin
+                    wait (apb_psel);
+                    #(inject_delay - ($realtime - access_began_at));
+                    assert_core_reset();
+                    #(RESET_NS);
+                    release_core_reset();
+                end
+            join
+            repeat (4) @(posedge pclk);
+
+            // Judge the read
+            if (inject_outcome == REFUSED && inject_read === 32'h0) begin
+                refused++;
+                label = "refused";
+            end else if (inject_outcome == SERVED && inject_read === {16'h0, value}) begin
+                served++;
+                label = "served";
+            end else begin
+                wrong++;
+                label = "wrong";
+                fail($sformatf("a read with core_rst_n at %0.3f ns from its acknowledge toggle was %s with %h, expected %h served or 0 refused",
+                               offset, outcome_name(inject_outcome), inject_read, {16'h0, value}));
+            end
+            last_progress = cycle;
+
+            // Print each run of one outcome
+            if (run_length > 0 && label != run_label) begin
+                report_sweep_run(run_from, run_to, run_length, run_label);
+                run_length = 0;
+            end
+            if (run_length == 0) begin
+                run_label = label;
+                run_from = offset;
+            end
+            run_to = offset;
+            run_length++;
+        end
+        report_sweep_run(run_from, run_to, run_length, run_label);
+        $display("reset sweep: %0d offsets, %0d served, %0d refused, %0d wrong", offsets, served, refused, wrong);
+        if (served == 0 || refused == 0)
+            fail("the sweep did not reach both outcomes, so it missed the end of the read");
+        check_reset_values("after the reset sweep");
+
+        // Short decode after the sweep
+        first = first_run_index();
+        if (first >= 0) begin
+            count = int'(ops[1 + first][31:0]);
+            run_ops(0, first);
+            vector_goal = count < 48 ? count : 48;
+            wait_for_vectors();
+            $display("short decode after the reset sweep: %0d latent vectors checked", latents_delivered);
+        end
+    endtask
+
     // Clock gates opened by scan_en
 
     task automatic check_register_words(input logic [11:0] gain, input logic [31:0] class_map,
@@ -1470,7 +1664,15 @@ module ymir_led_tb;
 
         case (test_name)
             "resets": test_resets();
-            "reset_apb": test_reset_apb();
+            "reset_apb": begin
+                test_reset_apb();
+                $display("core reset ahead of the read sweep, so that ENABLE is clear");
+                assert_core_reset();
+                #(RESET_NS);
+                release_core_reset();
+                repeat (4) @(posedge pclk);
+                test_reset_read();
+            end
             "test_enable": test_test_enable();
             default: begin
                 run_case();
@@ -1490,6 +1692,7 @@ module ymir_led_tb;
                     fail("a vector with every position coded is not accepted every cycle");
                 if (latency_min != latency_max)
                     fail("latency varies from vector to vector with no stall");
+                stage_rate_after_reset();
             end
             "latency": begin
                 $display("FIGURE latency_cycles %0d", latency_max);

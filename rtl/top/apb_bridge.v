@@ -156,11 +156,24 @@ module apb_bridge (
 
     // Read data and error change only with a response, never on a reset, so
     // that they stand still while the pclk end may capture them.
+    wire response_taken = core_reset_n & ~apb_reset_at_core & core_busy & response_valid;
+
     always @(posedge core_clk) begin
-        if (core_reset_n && !apb_reset_at_core && core_busy && response_valid) begin
+        if (response_taken) begin
             core_rdata <= response_rdata;
             core_error <= response_error;
         end
+    end
+
+    // Check that the read data and error move only with a response. The
+    // registers feed only the assertion, so synthesis removes them.
+    reg        check_response;
+    reg [32:0] check_read;
+
+    always @(posedge core_clk) begin
+        check_response <= core_busy & response_valid;
+        check_read <= {core_error, core_rdata};
+        assert (check_response !== 1'b0 || {core_error, core_rdata} === check_read);
     end
 
 endmodule
