@@ -113,7 +113,7 @@ corrected plan.
      - A start rule that waits for the worst-case 12 bits deadlocks the
        demand-ordered bitstream: a smooth substream with 5 bits left waits
        for a beat that comes after eight beats of a busy substream, whose
-       two beat places fill while the VSNs run out.
+       beat places fill while the VSNs run out.
      - serious
      - A step waits only for the bits that it takes. A step short of bits
        is not committed and starts again once its substream holds the bits
@@ -128,9 +128,15 @@ corrected plan.
      - Each reset reaches the other domain through a synchronizer on
        assertion as well as release, and each end clears its state
        synchronously from it. The minimum reset length of 4 ``pclk``
-       cycles covers that delay.
-     - ``test=resets``, ``test=reset_apb``, and the crossings check of
-       sign-off
+       cycles covers that delay. The core end's read data and error change
+       only with a response, never on a reset, so they are stable until the
+       next request. The ``pclk`` end takes the acknowledge through one
+       stage more than the synchronized core reset, so it refuses, with
+       ``apb_pslverr`` and 0, an access whose acknowledge the reset
+       cleared.
+     - ``test=resets``, ``test=reset_apb`` (with its sweep of a core reset
+       across the end of a read), the bridge's assertion on its read data,
+       and the crossings check of sign-off
    * - R14
      - With beats in demand order, each stage start needs a new beat for
        each of the 64 substreams within its first few vectors, and
@@ -139,9 +145,10 @@ corrected plan.
        of 256 vectors) to 831.
      - serious
      - Beats are sent in lookahead order, each placed by the first symbol
-       that needs the beat before it. The beats of a new stage then arrive
-       during the previous one. The tile needs no change.
-     - ``test=peak`` and ``test=workload``
+       that needs the beat two before it, and each tile holds three beats
+       a substream. The beats of a new stage then arrive during the
+       previous one.
+     - ``test=peak`` (with the ``stage_rate`` case) and ``test=workload``
    * - R15
      - A job credit is out for about four cycles in transit as well as
        while its job is queued, so eight credits left about four entries
@@ -260,3 +267,20 @@ corrected plan.
      - ``test=latency`` (vectors with no coded position, gains
        bit-exact), ``test=peak``, ``test=workload``, and the top's timing
        at global routing (run 23)
+   * - R24
+     - With two beat places a substream, the first beat of a substream's
+       next stage could enter its tile only once the stage's last beat was
+       first read. With 4-bit symbols, stages of 256 fully coded vectors
+       and every substream at the same point, that last beat holds 16 bits
+       of the stage, so the first beats of all 64 substreams became
+       admissible in the last 16 vectors of the stage, and ``bs_*`` takes
+       one a cycle. ``par_ready`` fell for 36 and 38 cycles after the
+       boundaries at 256 and 512, and vectors 240 to 660 took 495 cycles
+       (850.5 per kcycle).
+     - serious
+     - Each tile holds three beats a substream and the top gives three
+       credits. Each beat is placed by the first symbol that needs the
+       beat two before it, a full beat of data or a whole stage ahead of
+       its use.
+     - ``test=peak`` with the ``stage_rate`` case: 421 cycles for vectors
+       240 to 660 (1000 per kcycle)

@@ -610,7 +610,8 @@ The scan ports get 40% of their clock's period.
    * - ``pclk`` to ``core_clk`` and back: ``set_max_delay`` of two core_clk
        periods with ``-ignore_clock_latency``, no hold
      - the core acts on a held request only after its toggle has passed
-       two synchronizer stages
+       two synchronizer stages, and the ``pclk`` end takes the read data
+       only after the acknowledge has passed three
    * - ``scan_en``: multicycle of 9 for setup, in the flow only
      - it changes only in shift, at 10 ns
 

@@ -241,13 +241,25 @@ Resets
 
 Both resets are active low and asserted asynchronously. You may assert
 them in any order and overlap them, and no order of release is required.
-After ``core_rst_n`` rises, the APB end sees the release 2 to 3 ``pclk``
-cycles later, and an access that starts before then completes with
-``apb_pslverr``. Start the first access at least 3 ``pclk`` cycles after
-the release, and write the configuration again, because CLASS_MAP, GAIN
-and the CDF have no reset value. An access in the first ``pclk`` cycle after
-``presetn`` rises is served normally. The reset pins are timed with a
-maximum delay of one ``core_clk`` period and no hold check.
+After ``core_rst_n`` rises, give the first access its setup phase at the
+third ``pclk`` edge or later, because an earlier one can be refused
+(Ymir-LED interface, Access rules). Then write the configuration again,
+because CLASS_MAP, GAIN and the CDF have no reset value. An access in the
+first ``pclk`` cycle after ``presetn`` rises is served normally. The reset
+pins are timed with a maximum delay of one ``core_clk`` period and no hold
+check.
+
+Streams
+-------
+
+The bitstream fetch unit must send the beats in lookahead order (Ymir-LED
+specification, Bitstream beats). The first two beats of every substream
+come first, and each later beat is placed by the first symbol that needs
+the beat two before it in the same substream. The order runs on from one
+image into the next, so the fetch unit may send the next image's beats
+while the current image decodes. The beats taken before a core reset are
+lost, so after one it must start again from the first beat of the next
+image.
 
 Port budgets
 ------------

@@ -170,17 +170,24 @@ Streams
 the skid buffer has room. It falls within three cycles after the CTRL write
 that clears ENABLE, and every vector accepted before that is decoded and delivered.
 
+You must send the beats in the lookahead order of the specification
+(Bitstream beats). The first two beats of every substream come first, each
+later beat is placed by the first symbol that needs the beat two before it
+in the same substream, and the order runs on from one image into the next.
 ``bs_ready`` does not depend on ENABLE. It is low while the beat at the
-head of the input has no free place in its tile (see the specification on
-lookahead order) and during core reset. Beats of a substream in error are
-accepted and dropped.
+head of the input has no free place in its tile and during core reset.
+Beats of a substream in error are accepted and dropped.
 
-With no backpressure on ``bs_*`` or ``lat_*``, a vector with every
-position coded and no escape is accepted every cycle, and its latents
-appear 15 cycles after it was accepted. Latents leave in the order in
-which vectors were accepted. ``lat_out`` holds 8 vectors, so with
-``lat_ready`` low the block accepts at most 8 plus the 32 VSNs in flight
-before ``par_ready`` falls.
+A vector with every position coded and no escape is accepted in every
+cycle, stage starts included, while ``lat_ready`` is high and ``bs_valid``
+is high with the beats in lookahead order, provided that the bitstream
+needs no more than one beat a cycle. Every substream with a symbol in a
+stage takes at least one beat of it, so stages shorter than 64 fully coded
+vectors cannot run at that rate. The latents of such a vector appear 15
+cycles after it was accepted, and latents leave in the order in which
+vectors were accepted. ``lat_out`` holds 8 vectors, so with ``lat_ready``
+low the block accepts at most 8 plus the 32 VSNs in flight before
+``par_ready`` falls.
 
 Registers
 ---------
@@ -270,7 +277,9 @@ The outcome where requests meet on one register or resource is as follows.
      - starts an image: the deal pointer, the stage count and the
        first-of-stage state are cleared
    * - CTRL write that sets ENABLE while it is 1, or clears it
-     - accepted at any time. Clearing it stops new vectors only
+     - accepted at any time. Clearing it stops new vectors only. An image
+       cut short leaves its beats in the tiles, so you must reset the core
+       before the next image
    * - CLASS_MAP write with an entry of NUM_CLASSES or more
      - ``apb_pslverr``, nothing written
    * - CDF read or write at a class of NUM_CLASSES or more, or at entry 15
@@ -290,16 +299,20 @@ The outcome where requests meet on one register or resource is as follows.
    * - any access while the core is in reset, or pending when the core
        reset reaches the APB end
      - completes with ``apb_pslverr``. Reads give 0, and nothing is written
+   * - a read that meets a core reset
+     - completes with ``apb_pslverr`` and reads 0, or is served with the
+       register's value, never a mix of the two
    * - ``presetn`` during an access
-     - the access ends without a response. A write that the core had
-       already performed stays performed. One that it had not is never
-       performed
+     - the access ends without a response. A write cut in its setup phase
+       is never performed, one whose ``apb_pready`` had risen is
+       performed, and one cut between may be performed or not
    * - an access in the first ``pclk`` cycle after ``presetn`` rises
      - served normally
    * - an access in the first cycles after ``core_rst_n`` rises
-     - the APB end sees the release 2 to 3 ``pclk`` cycles late. An access
-       that starts before then completes with ``apb_pslverr``, and later
-       ones are served
+     - an access whose setup phase is at the first ``pclk`` edge after the
+       release completes with ``apb_pslverr``. One at the second edge
+       completes with ``apb_pslverr`` or is served, and later ones are
+       served
 
 Resets
 ------

@@ -127,9 +127,9 @@ above 2047. The job that raises it, and every later job of that substream,
 returns residual 0 without decoding. The substream's beats are accepted
 and dropped from then on, so the bitstream does not block. This lasts until
 core reset. STATUS.ERROR is set, and STATUS.ERROR_SUBSTREAM keeps the
-substream of the first error. Where errors are raised in one cycle by
-several tiles, the lowest substream number is kept. Other substreams keep
-decoding.
+substream of the error raised first in time. Where errors are raised in one
+cycle by several tiles, the lowest substream number is kept. Other
+substreams keep decoding.
 
 Bitstream beats
 ---------------
@@ -144,25 +144,39 @@ symbol in a stage receives no bits for it. A first-of-stage job moves its
 substream's bit pointer to the next beat edge, dropping the rest of the
 current beat, or leaves it where it is when it already stands on an edge.
 
-Each tile holds two beats for each of its substreams. A beat is freed when
-the bit pointer passes its end, when a first-of-stage job drops it, or at
-once while the substream is in error. The top forwards a beat only when its
-substream has a free place, so the input port waits (``bs_ready`` low)
-while the beat at its head has none.
+Each tile holds three beats for each of its substreams, and the top holds
+three beat credits for each substream. A beat is freed when the bit pointer
+passes its end, when a first-of-stage job drops it, or at once while the
+substream is in error. The top forwards a beat only when its substream has
+a free place, so the input port waits (``bs_ready`` low) while the beat at
+its head has none.
 
 Beats must arrive in lookahead order. A decoding step needs a beat when
 it takes one of the beat's bits, counting the 16 bits of a stage start as
 taken by the step that loads them. Each beat is placed by the first symbol
-that needs the beat before it in the same substream (the first beat of a
-substream comes first of all), in the order of vector, then rank. Beats
-placed by the same symbol keep the order of the symbols that need them, and
-then stream order. That is exactly when the tile frees the place that the
-beat will take, because the step that first takes a bit of beat k - 1
-passes the end of beat k - 2. So with two places a substream, the new
-stage's beats arrive spread over the previous stage rather than in a burst
-of 64 at its start. The order cannot deadlock. Every beat ahead of the one
-at the head of the port is placed by an earlier symbol, so every symbol up
-to the one that frees the head's place has its bits and can finish.
+that needs the beat two before it in the same substream (the first two
+beats of a substream come first of all), in the order of vector, then rank.
+Beats placed by the same symbol keep the order of the symbols that need
+them, and then stream order. That is exactly when the tile frees the place
+that the beat will take, because the step that first takes a bit of beat
+k - 2 passes the end of beat k - 3. The order runs on across images, so the
+next image's beats may arrive while the current image decodes. Sending them
+only after the current image's last beat is also allowed.
+
+The order cannot deadlock. Every beat ahead of the one at the head of the
+port is placed by an earlier symbol, so every symbol up to the one that
+frees the head's place has its bits and can finish.
+
+Three places are needed for full rate across stage boundaries. With two, a
+substream's first beat of the next stage could enter only once the stage's
+last beat is first read. When that beat holds few bits of the stage (16
+bits with 4-bit symbols and stages of 256 vectors), the first beats of all
+64 substreams become admissible within the last 16 vectors of the stage,
+while the port needs 64 cycles to take them, and ``par_ready`` would fall
+for 37 or 38 cycles after each boundary. With three, that beat becomes
+admissible when the stage's second-to-last beat is first read, a full beat
+of the substream's data (or a whole stage) before it is needed. The next
+stage's beats then arrive spread over the previous stage.
 
 A step never waits for bits that it does not take. A step whose
 renormalization or stage start needs more bits than its substream holds is
@@ -235,7 +249,7 @@ Units
      - 12-entry job buffer, oldest-ready issue, credit return
    * - ``bit_buffer``
      - tile
-     - 2 beats for each substream, bit window for renormalization
+     - 3 beats for each substream, bit window for renormalization
    * - ``cdf_store``
      - tile
      - NUM_CLASSES x 15 entries x 12 bits, clock gated for each class
@@ -311,8 +325,10 @@ Pipeline and latency
 Latency counts from the ``core_clk`` edge that accepts a vector at
 ``par_*`` to the edge that first presents its latents at ``lat_*``. The
 limit is 16 cycles without stalls, and a vector with a coded position
-takes 15. A vector with none is marked complete at issue and leaves after
-about 11. Each row is one cycle of logic, registered at its end.
+takes 15. A vector with an escape takes four more cycles for each step of
+its longest escape. A vector with no coded position is marked complete at
+issue and leaves after about 11. Each row is one cycle of logic,
+registered at its end.
 
 .. list-table::
    :header-rows: 1
@@ -537,14 +553,21 @@ port stand within the port-register skew limit at both corners.
 
 The only crossings are in ``apb_bridge`` and ``reset``. An APB request is
 held in ``pclk`` registers and announced by a toggle, which the core end
-takes through a two-stage synchronizer. The acknowledge returns the same
-way, with the read data held in ``core_clk`` registers.
+takes through a two-stage synchronizer. The acknowledge toggle returns
+through a two-stage synchronizer and one more ``pclk`` register, three
+stages in all. The read data and error are held in ``core_clk`` registers
+that change only with a response, never on a reset, so they are stable from
+the acknowledge toggle until the next request.
 
 Each reset reaches the other domain only through a synchronizer, on
 assertion as well as release, and each end clears its handshake state
 synchronously from that signal. A request aborted by one reset therefore
 never lands later, and no register is cleared asynchronously by the other
-domain's reset.
+domain's reset. A core reset clears the acknowledge toggle after
+``core_rst_n`` falls, and the synchronized core reset follows
+``core_rst_n`` to the ``pclk`` end through two stages. The ``pclk`` end
+therefore sees the reset no later than an acknowledge that the reset made,
+and refuses the access instead of taking that acknowledge.
 
 - ``core_rst_n`` alone: the whole core domain returns to its reset state.
   ``par_ready``, ``bs_ready`` and ``lat_valid`` are low from the assertion

@@ -95,7 +95,7 @@ The operations run in order.
 The testbench sends ``bs.hex`` in order from the start of the case,
 whenever ``bs_ready`` allows, independently of the operations. The beats
 are in lookahead order, and the model checks for every case that the stream
-never blocks with two beat places a substream. ``lat.hex`` holds every
+never blocks with three beat places a substream. ``lat.hex`` holds every
 latent vector of the case in output order, across all operations.
 
 Every case except ``config`` starts with its configuration: THRESHOLD,
@@ -226,6 +226,14 @@ data bits of ``errors`` include the data written after each fault.
      - 3.31%
      - 137.3
      - 965.3
+   * - ``stage_rate``
+     - 700
+     - 512
+     - 135
+     - 0
+     - 0
+     - 68.1
+     - 93.6
 
 ``workload`` is the sustained workload. THRESHOLD 19 skips positions with
 a scale index below 19, every class is used, STAGE_VECTORS is 256, and the
@@ -313,19 +321,27 @@ with a class of NUM_CLASSES or more is outside the register map, so reads
 of it are refused as well. The case ends with a short decode in which a
 CTRL write of 1 while ENABLE is 1 does not start a new image.
 
+``stage_rate`` codes every position (THRESHOLD 0) without an escape, with
+the uniform table ck = 256k in every class and STAGE_VECTORS 256. Each
+substream then has 271 or 272 bits of data in a full stage, so the last
+beat of its stage holds only 15 or 16 of them. The 700 vectors cross the
+stage boundaries at vectors 256 and 512. The peak run takes it after its
+own case.
+
 Model behaviour
 ~~~~~~~~~~~~~~~
 
 The model decodes the jobs in vector and rank order. It accepts a beat
-from the stream as soon as its substream has a free place, two places a
+from the stream as soon as its substream has a free place, three places a
 substream, and it frees a beat when its last bit is taken. A step that
 needs bits that are not held while the beat at the head of the stream has
 no free place is reported as a deadlock. Beats of a substream in error are
 dropped at once. A stream error is raised by the step that yields the
 eleventh zero of a prefix, or by the last step of an escape whose
 magnitude is above 2047, and that step takes its renormalization bits
-before the error is raised. The first error in decoding order is kept in
-ERROR_SUBSTREAM.
+before the error is raised. The model keeps the first error in decoding
+order in ERROR_SUBSTREAM, and the cases space their errors so that it is
+also the first in time.
 
 Testbench
 ---------
@@ -345,8 +361,9 @@ You build it with Verilator and run it from the project root, for example:
        rtl/top/*.v -o bench
    obj_dir/bench +test=workload +period_ns=1.111
 
-A behavioural model of ``ICGx1_ASAP7_75t_R`` must be added for a
-standalone build, because the clock gates are kit cells.
+Behavioural models of ``ICGx1_ASAP7_75t_R`` and ``ICGx3_ASAP7_75t_R``
+must be added for a standalone build, because the clock gates are kit
+cells.
 
 Plusargs
 ~~~~~~~~
@@ -387,7 +404,8 @@ configuration), which counts for coverage and mutants only. With its test
 enable high, every gated register word loads its data in the RTL, while
 after layout it shifts its scan chain, so gate simulation cannot run it.
 The CPU times are from one Verilator build of the RTL on this machine and
-add up to about 27 seconds.
+add up to about 30 seconds. Those of the peak and reset_apb runs were
+measured beside a layout run and scaled by the workload run's time.
 
 .. list-table::
    :header-rows: 1
@@ -401,10 +419,13 @@ add up to about 27 seconds.
      - every stream at full rate, ``FIGURE vectors_per_kcycle``
      - 2.3
    * - ``+test=peak``
-     - ``peak``
+     - ``peak``, then ``stage_rate``
      - full rate, ``FIGURE peak_vectors_per_kcycle``, which must be 1000,
-       and one latency for every vector
-     - 1.2
+       and one latency for every vector. Then, from a core reset, the
+       ``stage_rate`` case with ``bs_valid`` high in every cycle, the first
+       64 beats taken before CTRL.ENABLE is set, and a vector accepted in
+       every cycle from vector 240 to vector 660
+     - 1.8
    * - ``+test=latency``
      - ``latency``
      - one vector at a time, ``FIGURE latency_cycles``, which must not
@@ -446,8 +467,10 @@ add up to about 27 seconds.
      - 2.9
    * - ``+test=reset_apb +seed=4``
      - ``latency``
-     - a reset in each ``pclk`` cycle of a write, then a short decode
-     - 2.1
+     - a reset in each ``pclk`` cycle of a write, then a short decode.
+       Then, from a core reset, ``core_rst_n`` swept across the end of a
+       read, and another short decode
+     - 4.1
    * - ``+test=test_enable``
      - ``latency``
      - four ``core_clk`` cycles in shift mode at 10 ns after a write to
@@ -522,19 +545,19 @@ each vector is offered 3 to 12 cycles after the previous one has left.
 Reset runs
 ~~~~~~~~~~
 
-STAGE_VECTORS serves as the probe register of both reset runs. The
-testbench keeps the value that it must read, or the two values that it
-may read after an access that presetn cut short, and every read settles
-it.
+STAGE_VECTORS serves as the probe register of the resets and reset_apb
+runs. The testbench keeps the value that it must read, or the two values
+that it may read after an access that presetn cut short, and every read
+settles it.
 
 The resets run has four parts. The first three assert their reset at a
 random time, and every reset lasts at least the minimum of 40 ns.
 
 1. ``core_rst_n`` alone, while vectors, beats and latents are in flight.
    Writes of STAGE_VECTORS go on through the reset and must all be
-   refused. Reads follow from the end of the reset. They may be refused
-   only when they start within 3 ``pclk`` edges of the release, and they
-   must read 0, so that a refused write which lands late shows.
+   refused. Reads follow from the end of the reset, with the outcomes of
+   the table below, and they must read 0, so that a refused write which
+   lands late shows.
 2. ``presetn`` alone during a STATUS read, with vectors in flight. The
    decode must go on bit-exact, and the first access after the reset is
    served. ENABLE is then cleared and a write to STAGE_VECTORS is cut by
@@ -552,10 +575,10 @@ After each core reset the registers are read at their reset values, the
 configuration is written again and a short decode from the first vector
 is compared.
 
-The reset_apb run measures a write to STAGE_VECTORS (6 ``pclk`` cycles on
-the current RTL). For presetn alone, ``core_rst_n`` alone and both, it
-asserts the reset within each cycle of such a write and in the cycle
-after it, and starts a read in the first ``pclk`` cycle after the release.
+The reset_apb run measures a write to STAGE_VECTORS (7 ``pclk`` cycles).
+For presetn alone, ``core_rst_n`` alone and both, it asserts the reset
+within each cycle of such a write and in the cycle after it, and starts a
+read in the first ``pclk`` cycle after the release.
 
 .. list-table::
    :header-rows: 1
@@ -570,13 +593,32 @@ after it, and starts a read in the first ``pclk`` cycle after the release.
    * - ``core_rst_n``
      - refused when cut in its setup phase, refused or served otherwise.
        The register reads 0 afterwards
-     - refused or served within 3 ``pclk`` edges, served after that
+     - refused with its setup phase at the first ``pclk`` edge after the
+       release, refused or served at the second, served after that
    * - both
      - aborted. The register reads 0 afterwards
      - as for ``core_rst_n``
 
 Every read is repeated 5 to 20 ``pclk`` cycles later and must give the
 same value.
+
+The reset_apb run then measures a read of STAGE_VECTORS and asserts
+``core_rst_n`` during 50 more such reads, at offsets from 50 ns before the
+end of the measured read to 10 ns after it in steps of 1.211 ns, so that
+the reset falls at a new phase of ``core_clk`` each time. The register
+holds a known value that is not 0 (0xFFFF and down). Each read must
+complete with ``apb_pslverr`` and 0 or be served with the register's
+value. An assertion in ``apb_bridge`` checks in every run that the read
+data and error held at the core end change only at a ``core_clk`` edge
+that takes a response, so that they cannot move between the acknowledge
+toggle and their capture on ``pclk``. A zero-delay simulation cannot show
+a capture in that window go wrong at the port, so the assertion is the
+check that fails when a core reset changes them.
+
+The testbench fails a refused read after a core reset only when its setup
+phase is at the fourth ``pclk`` edge after the release or later, one edge
+later than the rule above, and it does not check that a read at the first
+edge is refused.
 
 Review findings
 ~~~~~~~~~~~~~~~
