@@ -139,6 +139,34 @@ foreach inst [$block getInsts] {
 # The estimate comes after the fill is removed, whose supply pins
 # otherwise leave nets for the estimator to update and repair stops on
 # EST-0104.
+# Scale the estimate's signal wire capacitance to the routed wires first.
+# On run 30's routed top extraction found 1.165 times the estimate's wire
+# capacitance on the nets of 5 fF or more, so each round sized the nets
+# that it changed for wires too light: its second round read +13.7 ps
+# after repair and -38.5 ps once routed. Two more rounds with the ratio
+# that each measured on its own input met setup after routing (side runs
+# 30-e1 and 30-e2). Resistance is left at the platform's value, since the
+# routed nets read 0.82 to 1.13 times the estimate's.
+set platform_rc [read [open $::env(PLATFORM_DIR)/setRC.tcl]]
+if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $platform_rc -> wire_res wire_cap]} {
+    utl::error FLW 979 "ECO: the platform's setRC.tcl gives no signal wire values."
+}
+set estimate_spef "[file rootname $::env(ECO_OUTPUT)]_estimate.spef"
+foreach old_spef [glob -nocomplain "[file rootname $estimate_spef]*.spef"] {
+    file delete $old_spef
+}
+estimate_parasitics -placement -spef_file $estimate_spef
+set slow_spef [lindex [glob -nocomplain "[file rootname $estimate_spef]*slow*.spef"] 0]
+if {$slow_spef eq ""} {
+    set slow_spef $estimate_spef
+}
+if {![file exists $slow_spef] ||
+    [catch {exec python3 $::env(YMIR_FLOW_DIR)/wire_scale.py $::env(ECO_SPEF) $slow_spef} scale_report] ||
+    ![regexp {ratio (\S+) over} $scale_report -> wire_ratio]} {
+    utl::error FLW 979 "ECO: no wire capacitance ratio from $slow_spef: [expr {[info exists scale_report] ? $scale_report : {no estimate written}}]"
+}
+set_wire_rc -signal -resistance $wire_res -capacitance [expr {$wire_cap * $wire_ratio}]
+utl::info FLW 978 "ECO: $scale_report; signal wires estimated at [format %.4g [expr {$wire_cap * $wire_ratio}]] fF/um."
 estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)

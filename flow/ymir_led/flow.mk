@@ -8,9 +8,9 @@ TOP_LOGS := $(TOP_WORK)/logs/asap7/ymir_led/base
 FLOW_HOME ?= /opt/orfs/flow
 
 # Threads are pinned so that runs repeat exactly: eight up to the clock tree
-# and ten for routing and finishing
+# and twelve for routing, finishing and the ECO stage, which run alone
 TOP_CORES := 8
-TOP_ROUTE_CORES := 10
+TOP_ROUTE_CORES := 12
 
 # The top is built against the routed tile's views. The tile's early views
 # (tile-abstract-early, from its tree database) let the top start while the
@@ -136,7 +136,7 @@ top-final: top-route tile-abstract
 # setup -281.5 ps after it against -107.1 ps before; with only the changed
 # nets routed again (side run 29-e1, on release 1.0's top) sign-off read
 # -36.4 ps, the stage's own figure after extraction.
-TOP_ECO_INPUTS = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/setrc.tcl $(TOP_ROOT)/constraints/ymir_led.sdc
+TOP_ECO_INPUTS = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/wire_scale.py $(TOP_FLOW)/setrc.tcl $(TOP_ROOT)/constraints/ymir_led.sdc
 TOP_ECO_ROUTE_ROUNDS := 20
 TOP_ECO_SETUP_MARGIN := 15
 # Sign-off read the hold of an input path (par_valid into
@@ -161,7 +161,9 @@ top_print = $$($(TOP_FINAL_ORFS) print-$(1) | sed -n "s/^$(1): //p")
 # and its extracted parasitics (eco_N.odb and eco_N.spef), so that the
 # nets that a round adds, which it sizes on estimated wires, are repaired
 # again on their routed wires in the next one. In run 29 one round left
-# setup at -92.2 ps at SS behind a buffer that it had added.
+# setup at -92.2 ps at SS behind a buffer that it had added. A finished
+# round is kept while the stage's inputs stay the same, so that a stopped
+# stage goes on from the next round.
 TOP_ECO_ROUNDS := 2
 
 .PHONY: top-eco
@@ -186,14 +188,23 @@ top-eco: top-final
 			ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL); \
 		input=$(TOP_WORK)/final; \
 		for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+			output=$(TOP_WORK)/eco_$$round; \
+			if [ -s $$output.odb ] && [ -s $$output.spef ] && \
+				[ "$$hash $$round" = "$$(cat $(TOP_WORK)/stamps/eco_$$round.sha 2>/dev/null)" ]; then \
+				echo "top-eco: round $$round inputs unchanged, keeping $$(basename $$output).odb"; \
+				input=$$output; \
+				continue; \
+			fi; \
+			rm -f $(TOP_WORK)/stamps/eco_$$round.sha; \
 			echo "top-eco: round $$round from $$(basename $$input).odb"; \
 			ECO_INPUT=$$input.odb ECO_SPEF=$$input.spef \
-				ECO_PLACED=$(TOP_WORK)/eco_$${round}_placed.odb ECO_OUTPUT=$(TOP_WORK)/eco_$$round.odb \
+				ECO_PLACED=$${output}_placed.odb ECO_OUTPUT=$$output.odb \
 				openroad -no_init -threads $(TOP_ROUTE_CORES) -exit $(TOP_FLOW)/eco.tcl \
-				> $(TOP_WORK)/eco_$$round.log 2>&1 && \
-			grep "FLW-097" $(TOP_WORK)/eco_$$round.log || \
-			{ tail -20 $(TOP_WORK)/eco_$$round.log; echo "top-eco: FAILED, see build/ymir_led/eco_$$round.log"; exit 1; }; \
-			input=$(TOP_WORK)/eco_$$round; \
+				> $$output.log 2>&1 && \
+			grep "FLW-097" $$output.log || \
+			{ tail -20 $$output.log; echo "top-eco: FAILED, see build/ymir_led/eco_$$round.log"; exit 1; }; \
+			echo "$$hash $$round" > $(TOP_WORK)/stamps/eco_$$round.sha; \
+			input=$$output; \
 		done; \
 		cp $$input.odb $(TOP_RESULTS)/6_1_fill.odb && \
 		$(TOP_FINAL_ORFS) do-6_report do-gds > $(TOP_WORK)/eco_finish.log 2>&1 && \
