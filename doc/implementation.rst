@@ -27,7 +27,10 @@ The first die, 65.88 x 133.11 um, placed at 60.0% (``runs/04-tile-outline.rst``)
 but was routed at 66.7% with 3,658 hold buffers. Once the scan chains were
 ordered by clock leaf after the tree, the tree step's hold buffers fell
 from 3,564 to 788, and the die was sized again for 60% of the routed cells:
-68.58 x 136.62 um, with a core of 67.50 x 134.46 um (run 19).
+68.58 x 136.62 um, with a core of 67.50 x 134.46 um (run 19). Three beat
+places a substream raised the synthesized area from 4,759 to 5,004 um2,
+and the die was sized again so: 70.74 x 140.94 um, with a core of
+69.66 x 138.78 um, routed at 60.0% (run 31).
 
 Pins
 ~~~~
@@ -306,22 +309,23 @@ so that the power grid ends short of the pins.
      - value
    * - tile (W x H)
      - from the abstract
-     - 68.58 x 136.62 um
+     - 70.74 x 140.94 um
    * - spine S
      - ``YMIR_SPINE_UM``
      - 53.4 um (53.46 um between the rows)
    * - core height
      - 2H + S, rounded up to whole rows of 0.27 um
-     - 326.70 um
+     - 335.34 um
    * - die height
      - core height plus two margins of 1.08 um
-     - 328.86 um
+     - 337.50 um
    * - die width
      - twice the die height
-     - 657.72 um (216,297.8 um2 of the 221,000 um2 goal)
+     - 675.00 um (227,812.5 um2; the goal of 221,000 um2 was derived for
+       the tile with two beat places, see the plan, Floorplan)
    * - column pitch
      - W + ``YMIR_CHANNEL_UM``, rounded to 0.144 um
-     - 80.496 um (channel 11.92 um, ``YMIR_CHANNEL_UM`` 11.9)
+     - 82.656 um (channel 11.92 um, ``YMIR_CHANNEL_UM`` 11.9)
    * - end strip
      - (core width - 7 pitches - W) / 2
      - 11.75 um (11.74 west, 11.77 east)
@@ -353,8 +357,8 @@ edges at global routing in run 20, ``runs/20-closure.rst``). Run 21 gives
 the spine what the outline leaves. The 2:1 ratio ties the height to the
 width, and the width is bound by the plain channels and the end strips,
 each at most 12 um: with channels of 11.92 um and end strips of 11.75 um
-the spine is 53.46 um and the die 657.72 x 328.86 um (216,297.8 um2 of
-221,000). A trial at 56.5 um (die 664.20 x 332.10 um) needed end strips of
+the spine is 53.46 um, and the die was 657.72 x 328.86 um with the tile of
+run 19 and is 675.00 x 337.50 um with that of run 31. A trial at 56.5 um (die 664.20 x 332.10 um) needed end strips of
 16.5 um, which the outline check refuses; its global routing left 620
 edges over capacity and read setup -181.9 ps, against 2,054 edges and
 -525.4 ps at 45 um (``runs/21-spine.rst``). The channels hold repeaters and the APB bridge after a keep-out of 1 um

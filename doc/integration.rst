@@ -13,9 +13,12 @@ the Ymir-LED specification and the Ymir-LED interface description.
 Figures below name the run that measured them. Outline and pin figures
 are those of the committed floorplan: the tile's from its flow settings,
 the top's derived from the tile's outline by the top's outline rule
-(Ymir-LED implementation, Top, Outline). Run 19 built the tile on this
-floorplan, and it passed sign-off on it; release 1.0 (run 28, commit
-4f79efc) built both levels from a clean checkout on it.
+(Ymir-LED implementation, Top, Outline). Run 31 built the tile on this
+floorplan and the top's floorplan from it; the pin and tile positions
+below were read from run 31's top floorplan. Release 1.0 (run 28, commit
+4f79efc) was built on the outline before it, for the tile with two beat
+places a substream: 68.58 x 136.62 um for the tile and 657.72 x 328.86 um
+for the top.
 
 Outline
 -------
@@ -27,32 +30,34 @@ Outline
      - tile (``ymir_tile``)
      - top (``ymir_led``)
    * - die
-     - 68.58 x 136.62 um (9,369 um2)
-     - 657.72 x 328.86 um (216,298 um2)
+     - 70.74 x 140.94 um (9,970.1 um2)
+     - 675.00 x 337.50 um (227,812.5 um2)
    * - core
-     - 0.54 1.08 68.04 135.54 (67.50 x 134.46 um)
-     - 1.08 1.08 656.64 327.78 (655.56 x 326.70 um)
+     - 0.54 1.08 70.20 139.86 (69.66 x 138.78 um)
+     - 1.08 1.08 673.92 336.42 (672.84 x 335.34 um)
    * - routing layers
      - M1 to M5
      - M1 to M7, M8 and M9 for power only
 
-Both dies are under their limits of 9,750 um2 for the tile and 221,000 um2
-for the top (Ymir-LED specification, Floorplan). The top's height is two
+Both dies are over the die-area limits of the Ymir-LED specification,
+Floorplan (9,750 um2 for the tile and 221,000 um2 for the top), which were
+derived for the tile with two beat places a substream. With three, the
+tile's routed cells and taps need 9,667 um2 of core at 60% utilization,
+and both outlines are derived again as the specification derives them
+(Ymir-LED specification, Floorplan). The top's height is two
 tile rows and the spine, rounded up to whole rows of 0.27 um, plus a
 margin of four rows (1.08 um) at each side, and its width is twice its
-height. The tile columns stand on a pitch of 80.496 um, so the channels
+height. The tile columns stand on a pitch of 82.656 um, so the channels
 between them are 11.92 um wide and the end strips 11.74 um (west) and
 11.77 um (east). The spine is 53.46 um between the rows. Tile t stands in
-column t div 2, at x = 12.816 + 80.496 (t div 2) um. Even tiles stand in
-the north row at y = 191.16 um in R0, odd tiles in the south row at
+column t div 2, at x = 12.816 + 82.656 (t div 2) um. Even tiles stand in
+the north row at y = 195.48 um in R0, odd tiles in the south row at
 y = 1.08 um in MX, so that every tile faces the spine with its pins.
 
-These figures are those of release 1.0's routed top (run 28, 4f79efc),
-from which its views are built. It is of the top's RTL after runs 22 to
-24, which registered three paths and changed two more inside the top
-(design review R19 to R23). The ports and their budgets did not change
-from run 19's views; a CDF read through the APB answers one ``core_clk``
-cycle later.
+The ports and their budgets are those of release 1.0. The order of the
+beats at ``bs_*`` is not: each later beat is now placed by the beat two
+before it in its substream, where release 1.0 placed it by the beat
+before it (Streams, below).
 
 Pins
 ~~~~
@@ -71,27 +76,27 @@ corner.
    * - ``core_rst_n``
      - west
      - M4
-     - y = 159.9 um, the middle of the spine
+     - y = 168.4 um, the middle of the spine
    * - ``par_*``
      - west
      - M4, M6 alternating
-     - y = 160.5 to 205.1 um, 0.15 um apart
+     - y = 169.1 to 213.6 um, 0.15 um apart
    * - ``bs_*``
      - west
      - M6, M4 alternating
-     - y = 139.4 to 159.6 um, 0.15 um apart
+     - y = 147.9 to 168.1 um, 0.15 um apart
    * - ``lat_*``
      - east
      - M4, M6 alternating
-     - y = 140.4 to 180.2 um, centred on the spine, 0.15 um apart
+     - y = 148.9 to 188.7 um, centred on the spine, 0.15 um apart
    * - ``core_clk``
      - south
      - M7
-     - x = 320.6 um, the middle channel
+     - x = 337.5 um, the middle channel
    * - ``pclk``, ``presetn``, ``apb_*``
      - south
      - M7
-     - x = 321.6 to 342.6 um, 0.256 um apart
+     - x = 338.5 to 359.5 um, 0.256 um apart
    * - ``scan_in``, ``scan_out`` of chains 4c to 4c + 3
      - north
      - M7
@@ -99,7 +104,7 @@ corner.
    * - ``scan_en``, ``scan_mode``, chains 32 to 34
      - north
      - M7
-     - x = 319.5 to 321.3 um, over the middle channel
+     - x = 336.5 to 338.3 um, over the middle channel
    * - ``VDD``, ``VSS``
      - top face
      - M9

@@ -654,8 +654,14 @@ frozen:
      - at most 221,000 um2
      - 2:1, the tiles at 60% and every channel at 12 um
 
-A smaller repair after the tree leaves room to shrink the tile under its
-limit, and the top follows it.
+These limits were derived for the tile with two beat places a substream.
+With three (Bitstream beats) the routed tile's cells and taps need
+9,667 um2 of core at 60% utilization (run 31), so the outline derived in
+the same way is 70.74 x 140.94 um for the tile (9,970.1 um2) and, with
+2:1, the tiles at 60% and every channel at 12 um, at most
+676.08 x 338.04 um for the top (228,539 um2). The block is built on the
+tile of 70.74 x 140.94 um and a top of 675.00 x 337.50 um; sign-off keeps
+the two limits above, and both levels list them as open items.
 
 Power grid
 ----------

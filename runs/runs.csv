@@ -103,3 +103,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 30,top,flat,-51.9,-227.0,9.2,,,645259,,"make flat after the two ECO rounds, 1058 s: func SS 11 failing, all across the tile boundary; top +17.3, inside a tile +12.8; hold met in both modes at SS and FF; shift met"
 30-e1,top,eco,-10.4,-20,7.2,,,,,"third ECO round on run 30's top with the estimate's signal wire capacitance scaled by the routed-to-estimated ratio (1.1654 over 11248 nets), 10 threads, 5390 s: 72 cells added, 34 resized; repair +15.3 ps, routed -26.4 ps with the tiles' uncertainty (run 30's round 2 without the scale: +13.7 and -54.5); sign-off without DRC: setup -10.4 ps at SS (2 endpoints, beat_data[27] and [42] into tiles[14]), hold met (+7.2 ps at FF), no slew miss"
 30-e2,top,eco,4.8,0,7.9,,,,,"fourth ECO round, on 30-e1, same scale (1.1652 over 11268 nets), 5591 s: 50 cells added, 24 resized; its repair made the worst endpoint worse (-26.4 to -37.3 ps with the tiles' uncertainty); routed +4.8 ps; sign-off without DRC: every timing item met (setup +4.8 ps at SS, hold +7.9 ps at FF), no slew miss; slack and electrical failed only on the scratch clone's stale pending rows"
+31,tile,synth,,,,,,37473,5004.4,"three beat places a substream (10419fc), from an empty build folder; 150 s"
+31,tile,grt,-9.7,,,,,,5802,"outline 70.74 x 140.94 um; placement 5397 um2 (56%), tree 5748 um2 (59%), global route 60%"
+31,tile,drt,,,,,0,,,"12230 1869 1453 53 3 3 1 1 0 violations by round; 3660 s"
+31,tile,eco,14.4,,7.4,,0,,,"-2.9 ps before; 24 cells resized (6 up, 18 Vt), 67 nets routed again; 2186 s"
+31,tile,signoff,0.1,0.0,7.2,,0,38755,5757.0,"SIGNOFF OPEN, 26 passed; open: goals (die area 9970.1 against 9750); worst setup the input beat_data[98]; utilization 60.0%; bench 967.4, 1000, 15; mutants 93.3% and 95% in control; --record (a first run failed gatesim on the bridge's unarmed assertion)"

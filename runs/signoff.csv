@@ -17,16 +17,16 @@ ymir_led,timed_endpoints,40472
 ymir_led,wire_length_um,1.05768e+06
 ymir_tile,bench_latency_cycles,15
 ymir_tile,bench_peak_vectors_per_kcycle,1000
-ymir_tile,bench_vectors_per_kcycle,965.1
-ymir_tile,cell_area_um2,5457.89
-ymir_tile,core_area_um2,9076.05
-ymir_tile,die_area_um2,9369.4
+ymir_tile,bench_vectors_per_kcycle,967.4
+ymir_tile,cell_area_um2,5756.97
+ymir_tile,core_area_um2,9667.41
+ymir_tile,die_area_um2,9970.1
 ymir_tile,excepted_endpoints,0
 ymir_tile,exceptions,1
-ymir_tile,hold_slack_ns,0.00518
+ymir_tile,hold_slack_ns,0.007179
 ymir_tile,period_ns,1.111
-ymir_tile,power_mw,5.82305
-ymir_tile,setup_slack_ns,0.003827
-ymir_tile,synth_cells,36148
-ymir_tile,timed_endpoints,18780
-ymir_tile,wire_length_um,188824
+ymir_tile,power_mw,5.57206
+ymir_tile,setup_slack_ns,0.000112
+ymir_tile,synth_cells,37473
+ymir_tile,timed_endpoints,20820
+ymir_tile,wire_length_um,206108

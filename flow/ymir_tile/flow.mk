@@ -61,7 +61,7 @@ fi
 endef
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-abstract tile-abstract-early
-.PHONY: tile-check tile-check-test tile-picture
+.PHONY: tile-check tile-check-test tile-picture tile-picture-final
 
 tile-synth:
 	$(call tile_stage,synth,,Design|Libraries|Synthesis,$(TILE_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb)
@@ -196,4 +196,9 @@ tile-check-test: tile-place
 
 tile-picture: tile-place
 	QT_QPA_PLATFORM=offscreen TILE_ODB=$(TILE_WORK)/place.odb TILE_IMAGE=$(TILE_ROOT)/runs/ymir_tile-place.png \
+		openroad -no_init -gui -exit $(TILE_FLOW)/picture.tcl
+
+# The routed tile after its ECO, for the run records
+tile-picture-final: tile-eco
+	QT_QPA_PLATFORM=offscreen TILE_ODB=$(TILE_WORK)/eco.odb TILE_IMAGE=$(TILE_ROOT)/runs/ymir_tile-final.png \
 		openroad -no_init -gui -exit $(TILE_FLOW)/picture.tcl

@@ -166,14 +166,20 @@ module apb_bridge (
     end
 
     // Check that the read data and error move only with a response. The
-    // registers feed only the assertion, so synthesis removes them.
+    // registers feed only the assertion, so synthesis removes them. The
+    // check is armed from the second core_clk edge on, once check_read
+    // holds a value of core_rdata: a simulator that starts registers at
+    // random values would otherwise compare two unrelated values at the
+    // first edge.
+    reg        check_armed = 1'b0;
     reg        check_response;
     reg [32:0] check_read;
 
     always @(posedge core_clk) begin
+        check_armed <= 1'b1;
         check_response <= core_busy & response_valid;
         check_read <= {core_error, core_rdata};
-        assert (check_response !== 1'b0 || {core_error, core_rdata} === check_read);
+        assert (!check_armed || check_response !== 1'b0 || {core_error, core_rdata} === check_read);
     end
 
 endmodule

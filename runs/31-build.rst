@@ -1,0 +1,85 @@
+Run 31: both levels on the RTL with three beat places a substream
+==================================================================
+
+The flow of main from an empty build folder on a new machine: ``make
+tile-abstract``, then ``make top-eco``, with the sign-off runs and own
+checks started by hand. The RTL is that of 10419fc (three beat places a
+substream) and 288e545 (the APB bridge's read data stable under a core
+reset). The tile uses 8 threads; the top 8 up to the tree and 12 from
+global routing on.
+
+The tile
+--------
+
+Three places a substream add a place of 128 bits to each of the bit
+buffer's four slots (5,135 scan flops, 4,627 before). Synthesis
+gave 37,473 cells and 5,004.4 um2 (36,148 and 4,759.0 um2 before), so the
+die was sized again for the routed cells and taps at 60% utilization, as
+the specification derives it: 70.74 x 140.94 um, with a core of
+69.66 x 138.78 um (68.58 x 136.62 um before).
+
+::
+
+    stage          time     design area           setup at SS
+    synthesis      150 s    5,004.4 um2 of cells
+    floorplan       96 s
+    placement      503 s    5,397 um2 (56%)
+    clock tree     151 s    5,748 um2 (59%)
+    global route            5,802 um2 (60%)      -9.7 ps
+    detailed route 3,660 s  violations 12,230 1,869 1,453 53 3 3 1 1 0
+    finishing      143 s
+    ECO          2,186 s    24 cells resized (6 up, 18 Vt), 67 nets routed again (961 472 467 4 0)
+                            before -2.9 ps, after +14.4 ps; hold +7.4 ps
+
+Sign-off (``signoff run signoff/ymir_tile.toml -j 6 --record``):
+**SIGNOFF OPEN**, 26 checks passed; open: goals, the die area of
+9,970.1 um2 against 9,750 um2, under its row in ``signoff/pending``.
+
+- ``slack``: setup +0.1 ps at SS, the input path from ``beat_data[98]``
+  to its port register; output setup +41.1 ps. Hold +7.2 ps at FF
+  (``bits.slot_places[3]`` into ``bits.slot_places[1]`` on the scan
+  input), +15.7 ps at SS.
+- ``electrical``: no pin over at any corner (worst slew 297.7 ps against
+  320 at SS on a bit buffer flop's scan input).
+- ``clocks``: clock-pin slew 22.5 ps at TT, port skew 16.9 ps at FF over
+  267 port registers.
+- ``ir``: 0.158% (1.10 mV) on VDD; ``power`` 5.572 mW on the workload.
+- ``drc``: the deck's 258 rules on 36 of 120 windows, no marker in a
+  judged rule (19,227 in 11 stock rules); ``routing``: 0 violations,
+  0 opens of 38,808 signal nets.
+- ``bench``: 967.4 vectors per kcycle sustained, peak 1000, latency 15.
+  ``coverage``: lines 100%, branches 98.9%. ``mutants``: 93.3% (28 of
+  30), 95% in control (19 of 20); survivors 12 (job queue readiness),
+  17 (``return_valid_port`` inverted) and 106 (the bit buffer's credit
+  return).
+- 38,755 placed cells, 5,757.0 um2; wire 206.1 mm.
+
+A first sign-off run of the same layout failed ``gatesim``: the bridge's
+assertion compared its read data with a register that had not yet been
+loaded, at the first ``core_clk`` edge, in Verilator runs that start
+registers at random values. The assertion is now armed from the second
+edge, and the second run above passed ``gatesim`` (24 of 24).
+
+Own checks on the tile:
+
+- ``xcheck``: 499 cycles checked, no unknown control output; the run
+  without resets was refused.
+- ``targets`` (tile): SLVT 17.7% (6,877 of 38,755 cells), utilization
+  60.0% (5,802.0 um2 of cells and taps in 9,667.4 um2).
+- ``scan-shift`` (tile): chains of 2,567 and 2,568 flops, 5,135 in all.
+- ``scan-shift-test``: 5 of 5 cases refused as they must be. The ``cut``
+  case now cuts chain 0, since the middle flop's D net comes from a logic
+  gate on this tile (it failed on the tiles of runs 28 and 29).
+
+The top
+-------
+
+The top's outline follows from the tile: its floorplan reads tile
+70.740 x 140.940 um, die 675.000 x 337.500 um and end strips 11.754 um
+(``FLW-0903``). Tiles stand on a pitch of 82.656 um, with channels of
+11.92 um and a spine of 53.46 um.
+
+A first start of the top, with the bridge's assertion unarmed, was
+stopped in global routing so that the top would be built on the RTL that
+signs off; the second start took synthesis 132 s, floorplan 62 s,
+placement 846 s and the tree 248 s.

@@ -13,47 +13,41 @@ deal, return and output logic, the registers and the APB bridge.
 **The design is not signed off.** Release 1.0 (commit 4f79efc, run 28)
 is `make signoff` from a clean checkout with an empty build folder: the
 tile gave SIGNOFF PASS (28 checks), the top SIGNOFF FAIL with 25 checks
-passed (`runs/28-release.rst`). The latest build, run 30, is the flow of
-2529945 staged on the build of run 29: the top's ECO stage ran again, now
-in two rounds and with a parasitics source for its repair, which run 29's
-stage lacked (it timed every net that it changed with no wire). The tile
-gives SIGNOFF PASS; the top misses setup by 38.5 ps at SS at 7 endpoints,
-the beat broadcast across the die into the east tiles, and passes every
-other check: hold, slew and capacitance, clocks, IR drop, routing, DRC
-and LVS (`runs/30-top.rst`). Flat timing across both levels misses by
-51.9 ps on the same paths. Each miss stands below with its best figure
+passed (`runs/28-release.rst`). Since then the tile holds three beat
+places a substream, so that a vector is accepted every cycle across stage
+boundaries, and the APB bridge keeps its read data stable under a core
+reset. Run 31 builds both levels on that RTL from an empty build folder.
+Its tile gives SIGNOFF OPEN: every check passes but the die-area goal,
+which was derived for the tile with two beat places and stands open in
+`signoff/pending` (`runs/31-build.rst`). The top of run 31 had not been
+through its ECO stage and sign-off when this record was written; the
+latest top sign-off is run 30's, of the RTL before the change, which
+missed setup by 38.5 ps at SS at 7 endpoints and passed every other
+check (`runs/30-top.rst`). Each miss stands below with its best figure
 and cause.
 
-## Latest build: run 30
+## Latest build: run 31
 
-Run 30 is no run from a clean checkout: in the build of run 29 only the
-top's ECO stage ran again, since its inputs had changed, and the sign-off
-run and own checks were started by hand.
+Run 31 is the flow of main from an empty build folder, stage by stage
+(`make tile-abstract`, then `make top-eco`), with the sign-off runs and
+own checks started by hand.
 
 | level | verdict | failed or open | passed |
 |---|---|---|---|
-| `ymir_tile` | SIGNOFF PASS (run 29, layout unchanged) | none | 28 checks |
-| `ymir_led` | SIGNOFF FAIL | slack (open); electrical (only its stale pending row, since nothing failed under it; row removed) | 27 checks, DRC among them |
+| `ymir_tile` | SIGNOFF OPEN | goals (die area 9,970.1 um2 against 9,750, open) | 26 checks |
+| `ymir_led` | not yet run on run 31 (run 30: SIGNOFF FAIL, on the RTL before the change) | run 30: slack (open) | run 30: 27 checks |
 
-- Top setup at SS: -38.5 ps at 7 endpoints (0.119 ns in all) after two
-  ECO rounds (run 29 after one round: -92.2 ps at 64; release 1.0:
-  -107.1 ps at 202). The worst is the beat broadcast from
-  `bitstream/beat_data[64]` into `tiles[14]` through 15 repeaters; one
-  return-crossbar path into `tiles[1]` reads -21.2 ps. Each round times
-  the nets that it changes on the placement estimate, and extraction finds
-  1.165 times the estimate's wire capacitance on the top's nets: the
-  second round read +13.7 ps after repair and -38.5 ps once routed.
-- Top hold met at every corner (+8.7 ps at FF); no slew or capacitance
-  miss at any corner; clock-pin slew 51.2 ps at TT, port skew 40.4 ps.
-- Own checks: targets (tile SLVT 18.2%, top 13.2%; outline 2.000;
-  channels 11.92 um), targets-test and scan-shift (top 35 of 35 chains,
-  82,173 flops; tile 2 of 2) pass. Flat timing: func setup -51.9 ps at SS
-  (11 endpoints, all across the tile boundary), nothing in the top or
-  inside a tile misses; hold met at SS and FF in both modes (+9.2 ps at
-  FF); shift met (run 30, `make flat`, 1,058 s). xcheck and
-  scan-shift-test were not run again, since their inputs did not change
-  (run 29: xcheck pass, scan-shift-test 4 passed and the listed `cut`
-  miss).
+- Tile: 37,473 cells synthesized (5,004.4 um2), 38,755 routed, die
+  70.74 x 140.94 um at 60.0% utilization; setup +0.1 ps at SS (an input
+  path, `beat_data[98]`), hold +7.2 ps at FF, no slew or capacitance
+  miss, DRC, LVS and routing clean, IR drop 0.16%, 5.57 mW on the
+  workload.
+- Bench: sustained 967.4 vectors per kcycle (965.1 before), peak 1000,
+  latency 15; the stage-rate case (stages of 256 vectors at 4 bits a
+  symbol) takes vectors 240 to 660 in 421 cycles.
+- Own checks on the tile: xcheck, targets (SLVT 17.7%, utilization
+  60.0%), scan shift (2 chains of 2,567 and 2,568 flops) and
+  scan-shift-test (5 of 5 cases, the `cut` case among them) pass.
 
 ## Release 1.0
 
@@ -88,32 +82,33 @@ release's layout.
 ## Targets and results
 
 Figures are those of release 1.0 (run 28, 4f79efc) unless a row names
-another run.
+another run. The top's figures of runs 28 to 30 are of the RTL before the
+three beat places and the bridge's change.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sustained throughput | at least 950 vectors per kcycle | 965.1 (run 28, both levels' bench) | `signoff run`, bench |
-| peak throughput | 1000 vectors per kcycle | 1000 (run 28) | testbench `test=peak` |
-| latency without stalls | at most 16 cycles | 15 (run 28) | testbench `test=latency` |
-| coverage, lines and branches | 90% | top 100% and 99.6%, tile 100% and 98.9% (run 28) | `signoff run`, coverage |
+| sustained throughput | at least 950 vectors per kcycle | 967.4 (run 31, the tile's sign-off bench; 965.1 in release 1.0) | `signoff run`, bench |
+| peak throughput | 1000 vectors per kcycle | 1000 (run 31), and the stage-rate case at full rate (vectors 240 to 660 in 421 cycles) | testbench `test=peak` |
+| latency without stalls | at most 16 cycles | 15 (run 31) | testbench `test=latency` |
+| coverage, lines and branches | 90% | top 100% and 99.6% (run 28), tile 100% and 98.9% (run 31) | `signoff run`, coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | top 96.7% and 100% in control, tile 93.3% and 100% (run 28) | `signoff run`, mutants |
-| tile cells | 44,000 (plan 22,000) | 36,148 synthesized, 37,357 routed (run 28, as run 19) | `runs/28-release.rst` |
+| tile cells | 44,000 (plan 22,000) | 37,473 synthesized, 38,755 routed (run 31) | `runs/31-build.rst` |
 | top cells of its own logic | 30,000, and 1.5 times that synthesized (plan 15,000) | 36,384 synthesized and 46,329 routed, counted by sign-off (run 28); the flow's first synthesis gave 44,306 (run 03) | `runs/28-release.rst`, `runs/03-top-tile-views.rst` |
-| tile setup and hold, SS and FF, both modes | 0 | setup +8.05 ps at SS, hold +9.16 ps at FF (met; run 28) | `runs/28-release.rst` |
-| tile slew, clock-pin slew | Liberty's limit, 60 ps | no pin over; clock pins 24.2 ps at TT (met; run 28) | `runs/28-release.rst` |
-| tile DRC, LVS, routing, equivalence, crossings | clean | clean (run 28) | `runs/28-release.rst` |
-| tile static IR drop | 1% (the tile's share of 3%) | 0.20% (1.40 mV) at 5.788 mW (run 28) | `runs/28-release.rst` |
-| tile utilization | 60%, within one point | 60.6% routed (run 28) | `scripts/check_targets.tcl` |
-| tile die area | at most 9,750 um2 | 9,369.4 um2, 68.58 x 136.62 um (run 28) | `signoff run`, goals |
-| SLVT share | at most 35% a level | tile 18.2%, top 13.2% of its own 47,547 cells, whole design 17.8% (met; run 30) | `scripts/check_targets.tcl` |
-| outline | 2:1, plain channels at most 12 um, die at most 221,000 um2 | 657.72 x 328.86 um (2.000, 216,297.8 um2), spine 53.46 um, widest channel 11.92 um, end strips 11.74 to 11.77 um (met; run 28) | `scripts/check_targets.tcl` on the routed top |
+| tile setup and hold, SS and FF, both modes | 0 | setup +0.1 ps at SS (the input `beat_data[98]`), hold +7.2 ps at FF (met; run 31) | `runs/31-build.rst` |
+| tile slew, clock-pin slew | Liberty's limit, 60 ps | no pin over; clock pins 22.5 ps at TT (met; run 31) | `runs/31-build.rst` |
+| tile DRC, LVS, routing, equivalence, crossings | clean | clean (run 31) | `runs/31-build.rst` |
+| tile static IR drop | 1% (the tile's share of 3%) | 0.16% (1.10 mV) at 5.572 mW (run 31) | `runs/31-build.rst` |
+| tile utilization | 60%, within one point | 60.0% routed (run 31) | `scripts/check_targets.tcl` |
+| tile die area | at most 9,750 um2 | 9,970.1 um2, 70.74 x 140.94 um (not met; run 31). The limit was derived for the tile with two beat places a substream; with three, the same derivation gives this die | `signoff run`, goals |
+| SLVT share | at most 35% a level | tile 17.7% (run 31), top 13.2% of its own 47,547 cells, whole design 17.8% (met; run 30) | `scripts/check_targets.tcl` |
+| outline | 2:1, plain channels at most 12 um, die at most 221,000 um2 | run 31's floorplan: 675.00 x 337.50 um (2.000, 227,812.5 um2, over the limit, which was derived for the tile with two beat places; derived again for three, at most 676.08 x 338.04 um), spine 53.46 um, channels 11.92 um, end strips 11.74 and 11.77 um; release 1.0: 657.72 x 328.86 um (met; run 28) | `scripts/check_targets.tcl` on the routed top (run 28) |
 | top setup and hold after routing, SS and FF | 0 | after two ECO rounds: setup -38.5 ps at SS (7 endpoints, the beat broadcast into `tiles[14]` and `tiles[15]`); hold met at every corner, +8.7 ps at FF (not met; run 30). Release 1.0: setup -107.1 ps at SS (202 endpoints), hold -5.2 ps at FF (run 28) | `runs/30-top.rst`, `runs/28-release.rst` |
 | top slew, clock-pin slew | Liberty's limit, 60 ps | no pin over at any corner (worst 279.8 ps against 320 at SS); clock pins 51.2 ps at TT, port skew 40.4 ps at SS against 55.6 (met; run 30); `scan_out[32]` within its limit since the port repeaters (531.6 ps in run 28) | `runs/30-top.rst` |
 | top DRC, LVS, routing | clean | 0 router violations after 9 rounds; LVS and routing clean; DRC clean on the deck's 436 of 2,178 windows, 474,168 markers in 17 stock rules aside (run 28) | `runs/28-release.rst` |
 | top equivalence, gate simulation, structure, grid | clean | pass (run 28); the grid and IR checks passed every item | `runs/28-release.rst` |
 | top static IR drop | 2% | 0.67% on VDD (4.68 mV), 0.65% on VSS (4.54 mV) (run 28) | `runs/28-release.rst` |
 | power, sustained workload | | 101.07 mW, 92.61 mW of it in the tiles (5.788 mW each) (run 28) | `signoff run`, power |
-| scan shift | every chain | top 35 of 35 chains (82,173 scan flops: 32 tile chains of 2,313 and 2,314, top chains 32 and 33 of 4,004 and 4,054, chain 34 of 83 on `pclk`), tile 2 of 2 (runs 28 to 30) | `scripts/scan_shift.sh` |
+| scan shift | every chain | top 35 of 35 chains (82,173 scan flops: 32 tile chains of 2,313 and 2,314, top chains 32 and 33 of 4,004 and 4,054, chain 34 of 83 on `pclk`), tile 2 of 2 (run 31: 2,567 and 2,568 flops) | `scripts/scan_shift.sh` |
 | flat timing across both levels | 0 | func setup -51.9 ps at SS (11 endpoints, all across the tile boundary); hold met at SS and FF in both modes (+9.2 ps at FF); shift setup met (not met; run 30) | `scripts/flat_timing.sh` |
 
 NUM_CLASSES is 6, the value in the accepted range of 6 to 10 that comes
@@ -122,8 +117,22 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
 
 ## Closed
 
-- Tile: signed off (SIGNOFF PASS in run 28, as in runs 19 and 26), at
-  60.6% utilization in a die under its 9,750 um2 goal.
+- Tile timing, electrical, clocks, grid, IR, DRC, LVS, routing,
+  equivalence, gate simulation, bench, coverage and mutants on the RTL
+  with three beat places: pass (run 31, SIGNOFF OPEN with the die-area
+  goal open), at 60.0% utilization. Release 1.0's tile gave SIGNOFF PASS
+  (run 28).
+- Stalls at stage starts: a vector is accepted every cycle across stage
+  boundaries since the tile holds three beats a substream (10419fc); the
+  stage-rate case fails on the RTL before it (495 cycles, 850.5 vectors
+  per kcycle) and passes on it (421 cycles).
+- APB read under a core reset: the bridge's read data and error change
+  only with a response, and the refusal is decided at the `pclk` end
+  (288e545); the bridge's assertion fails on the bridge before the
+  change and holds on it, with a core reset swept across the end of a
+  read.
+- `make signoff` ends in failure when a level or an own check fails
+  (ab6cd3f).
 - Top routing, LVS and DRC: 0 router violations, LVS clean and DRC clean
   on the deck's windows since run 26 (runs 28 to 30; run 30 after two
   ECO rounds: the deck's 258 rules, 3,127 s).
@@ -156,6 +165,17 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
 
 Each stands in `signoff/pending` too.
 
+- Die area of both levels: the tile's 9,970.1 um2 against the goal of
+  9,750 um2 (run 31), and the top's 227,812.5 um2 against 221,000 um2
+  (run 31's floorplan). Both goals were derived for the tile with two
+  beat places a substream. With three, the routed tile's cells and taps
+  need 9,667 um2 of core at 60% utilization, and the specification's
+  derivation gives a tile of 70.74 x 140.94 um and a top of at most
+  676.08 x 338.04 um (228,539 um2).
+- Top on run 31's RTL: its ECO stage, sign-off, flat timing, targets and
+  scan shift have not been run on it yet. The figures below are of run
+  30, on the RTL before the change.
+
 - Top setup after routing: -38.5 ps at SS (7 endpoints, 0.119 ns in
   all) after two ECO rounds (run 30). The worst run from
   `bitstream/beat_data[64]` and its neighbours into `tiles[14]` and
@@ -182,14 +202,14 @@ Each stands in `signoff/pending` too.
   that leaves its tile and comes back counts as crossing the boundary
   (side run 29-f1).
 - Own check `scan-shift-test`, case `cut`: it feeds the shift input of
-  the middle flop of the tile's chain 0 from that flop's D net, which,
-  since the chains were ordered by clock leaf, is the port register at
-  stage 139 of the same chain through an inverter; the chain then shifts
-  1,296 flops instead of losing its length, and the check refuses the
-  netlist for another reason than the case expects (runs 28 and 29). The
-  case stays in and fails, as a listed miss. The `tie` case, which ties
-  the same flop's shift input low, cuts the chain whatever its order and
-  is refused as it must be (side run 29-s1, run 29).
+  the middle flop of the tile's chain 0 from that flop's D net, so
+  whether it cuts the chain depends on the chain order. On run 31's tile
+  the D net comes from a logic gate and the case is refused as it must
+  be (5 of 5 cases pass). On the tiles of runs 28 and 29 that net was
+  the output of another flop of the same chain through an inverter, the
+  chain shifted 1,296 flops instead of losing its length, and the case
+  failed. The `tie` case, which ties the same flop's shift input low,
+  cuts the chain whatever its order.
 - Tile outputs carry no load limit in the tile's view, so `flag_head`
   drives 31.7 fF at 210.7 ps (run 26); no buffer stands at the tile's
   pins.
@@ -234,6 +254,25 @@ logic in one cycle at global routing (review rows R19 to R23,
 The bench figures did not move (965.1, 1000 and 15); coverage and the
 mutation check passed after each. Run 19's routed top, and the views built
 from it, are of the RTL before a786e95.
+
+Two design defects were mended after release 1.0, each with a testbench
+case that fails before the change (design review R13, R14 and R24):
+
+- 10419fc: each tile holds three beats a substream and `bs_route` gives
+  each substream three credits, so that the first beats of a stage can
+  enter while the last beat of the stage before is still read. With two,
+  `par_ready` fell for 37 or 38 cycles after each stage boundary when
+  the stage's data ended a few bits into a beat. The encoder places each
+  beat by the beat two before it. The tile grew from 4,759 to 5,004 um2
+  of cells.
+- 288e545: the APB bridge loads its read data and error only with a
+  response, never on a core reset, and decides the refusal at the `pclk`
+  end from the synchronized core reset. A core reset one `core_clk` cycle
+  before the `pclk` edge that completed a read could give a mix of the
+  old value and 0.
+
+The bench's sustained figure moved from 965.1 to 967.4; peak and latency
+stayed at 1000 and 15 (run 31).
 
 ## Using the repository
 
