@@ -234,6 +234,22 @@ data bits of ``errors`` include the data written after each fault.
      - 0
      - 68.1
      - 93.6
+   * - ``credits``
+     - 320
+     - 144
+     - 111
+     - 0
+     - 0
+     - 36.4
+     - 57.6
+   * - ``full_queue``
+     - 128
+     - 256
+     - 111
+     - 0
+     - 50.00%
+     - 207.8
+     - 256.0
 
 ``workload`` is the sustained workload. THRESHOLD 19 skips positions with
 a scale index below 19, every class is used, STAGE_VECTORS is 256, and the
@@ -328,6 +344,29 @@ beat of its stage holds only 15 or 16 of them. The 700 vectors cross the
 stage boundaries at vectors 256 and 512. The peak run takes it after its
 own case.
 
+``credits`` codes every position (THRESHOLD 0) in one stage (STAGE_VECTORS
+0), so vector v feeds slot v mod 4 of every tile and position t feeds tile
+t. Class 0 costs 0.02 bits for a residual of 0, and class 1 about 11 bits
+for a residual of 7. In tiles 0 to 7, slot 1 takes 149 bits, so it frees
+one beat early in the stage, and slot 2 later takes 544 bits over five
+beats. Slots 0 and 3 hold 17 bits and free nothing. Tiles 8 to 15 do the
+same one slot on. Each tile so frees a beat of slot 2 (or 3) while slot 1
+(or 2) was the last slot whose credit went back and no other slot has one
+pending, and its fourth beat can enter only once that credit returns. A
+tile that holds the credit back stops the bitstream. The skew run takes it
+after its own case.
+
+``full_queue`` also codes every position in one stage, so vector v feeds
+slot v mod 4 of every tile. In tiles 0 to 7, every job of slots 1 and 2 is
+an escape of ten zeros, which takes seven steps, and the jobs of slots 0
+and 3 take one step each. Tiles 8 to 15 do the same with slots 2 and 3.
+The two quick slots drain, so each queue fills with the jobs of the two
+slow slots alone, and their steps keep both busy for half of the cycles
+while the drained slots stand idle and ready. The youngest entry of a full
+queue then often belongs to slot 2 or 3 while no older entry can start,
+and a queue that starts it anyway runs two jobs of one substream at once.
+The escapes run takes it after its own case.
+
 Model behaviour
 ~~~~~~~~~~~~~~~
 
@@ -404,8 +443,9 @@ configuration), which counts for coverage and mutants only. With its test
 enable high, every gated register word loads its data in the RTL, while
 after layout it shifts its scan chain, so gate simulation cannot run it.
 The CPU times are from one Verilator build of the RTL on this machine and
-add up to about 30 seconds. Those of the peak and reset_apb runs were
-measured beside a layout run and scaled by the workload run's time.
+add up to about 31 seconds. Those of the peak and reset_apb runs were
+measured beside a layout run and scaled by the workload run's time, and so
+were those of the escapes and skew runs with their second cases.
 
 .. list-table::
    :header-rows: 1
@@ -432,9 +472,10 @@ measured beside a layout run and scaled by the workload run's time.
        exceed 16
      - 1.4
    * - ``+test=escapes``
-     - ``escapes``
-     - full rate
-     - 1.4
+     - ``escapes``, then ``full_queue``
+     - full rate. Then, from a core reset, the ``full_queue`` case at
+       full rate
+     - 1.9
    * - ``+test=errors``
      - ``errors``
      - full rate, STATUS.ERROR and ERROR_SUBSTREAM
@@ -448,9 +489,11 @@ measured beside a layout run and scaled by the workload run's time.
      - full rate
      - 2.9
    * - ``+test=skew``
-     - ``skew``
-     - full rate. A deadlock ends it through the watchdog
-     - 1.2
+     - ``skew``, then ``credits``
+     - full rate. A deadlock ends it through the watchdog. Then, from a
+       core reset, the ``credits`` case at full rate, where a beat credit
+       that a tile holds back ends it through the watchdog
+     - 2.3
    * - ``+test=config``
      - ``config``
      - full rate
@@ -681,6 +724,35 @@ enter over about 60 cycles while the first vectors of the stage wait for
 them. With STAGE_VECTORS at 256, this caps the workload near 840 vectors
 per kcycle. The peak case crosses one stage boundary at vector 256, which
 gives its 941.
+
+Tile bench
+~~~~~~~~~~
+
+Each tile raises ``lane_valid`` three ``core_clk`` cycles after
+``return_valid``, and ``lat_out`` times its latent write from
+``return_valid`` on that promise, so the top leaves every ``lane_valid``
+unread. The testbench may not reach inside ``dut``, so the top bench
+cannot see it. ``tb/ymir_tile_tb.sv`` places ``ymir_tile`` alone as
+``dut`` and drives its return path with single returns, runs of up to 20
+cycles and gaps, for 2,000 cycles after reset, with every other input at
+rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - check
+   * - ``lane_valid``
+     - equal in every cycle to ``return_valid`` three cycles before
+   * - ``result_valid``, ``beat_credit_valid``, ``job_credit``,
+       ``error_valid``, ``cfg_rvalid``
+     - low in every cycle, since no job, beat, release or access is given
+
+It is the tile's ``[[extra_bench]]`` in the sign-off configuration
+(``+test=lane``), so it counts for coverage and mutants but not at a
+release, and it takes well under a second. It is the only check that sees
+the tile's ``lane_valid``, so at a release a mutant of the tile's return
+path that changes ``lane_valid`` alone survives.
 
 Scan shift simulation
 ---------------------

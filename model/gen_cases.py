@@ -685,6 +685,80 @@ def case_stage_rate(num_classes):
     return case
 
 
+def case_credits(num_classes):
+    case = Case("credits", num_classes, 111)
+    rng = case.rng
+
+    # Class 0 costs 0.02 bits for a zero, class 1 about 11 bits for a 7
+    quiet = [1, 1, 2, 3, 4, 6, 10, 0, 10, 6, 4, 3, 2, 1, 1, 2]
+    quiet[7] = 4096 - sum(quiet)
+    costly = [292] * 13 + [297, 2, 1]
+    class_map = [0] * 63 + [1]
+    gains = {channel: rng.randrange(0x0C0, 0x1C1) for channel in range(8)}
+    case.configure(0, 0, class_map, [quiet, costly] + [quiet] * (num_classes - 2), gains)
+
+    # Every position is coded, so vector v feeds slot v mod 4 and position t feeds tile t.
+    # In tiles 0 to 7, slot 1 frees one beat early and slot 2 then needs five. In tiles 8 to
+    # 15 the same happens one slot on. A tile then returns a freed credit of slot 2 (or 3)
+    # while the slot before it was the last one served and no other slot has one pending.
+    early_jobs = 12
+    late_first = 20
+    late_jobs = 48
+    vectors = []
+    for v in range(320):
+        job = v // 4
+        slot = v % 4
+        scales = []
+        for tile in range(POSITIONS):
+            early, late = (1, 2) if tile < 8 else (2, 3)
+            costly_job = (slot == early and job < early_jobs) or \
+                (slot == late and late_first <= job < late_first + late_jobs)
+            scales.append(63 if costly_job else 0)
+        vector = case.vector(v % 8, scales=scales, escapes=False)
+        vector.residuals = [7 if s == 63 else 0 for s in scales]
+        vectors.append(vector)
+    case.run(vectors)
+
+    # Report the beats of each slot of tiles 0 and 8
+    case.encoder.end_image()
+    lengths = {substream: length for _, _, substream, length in case.encoder.chunk_lengths}
+    for tile, wanted in ((0, [1, 2, 5, 1]), (8, [1, 1, 2, 5])):
+        bits = [lengths.get(tile + 16 * slot, 0) for slot in range(4)]
+        beats = [(length + 127) // 128 for length in bits]
+        if beats != wanted:
+            raise ModelError(f"credits: tile {tile} has {beats} beats in its slots, not {wanted}")
+        case.notes.append(f"tile {tile}: {', '.join(map(str, bits))} bits in slots 0 to 3")
+    return case
+
+
+def case_full_queue(num_classes):
+    case = Case("full_queue", num_classes, 112)
+    rng = case.rng
+
+    # Class 0 costs 0.02 bits for a zero, class 1 one bit for an escape
+    quiet = [1, 1, 2, 3, 4, 6, 10, 0, 10, 6, 4, 3, 2, 1, 1, 2]
+    quiet[7] = 4096 - sum(quiet)
+    escaping = [146] * 7 + [0] + [146] * 6 + [150, 2048]
+    class_map = [0] * 63 + [1]
+    gains = {channel: rng.randrange(0x0C0, 0x1C1) for channel in range(8)}
+    case.configure(0, 0, class_map, [quiet, escaping] + [quiet] * (num_classes - 2), gains)
+
+    # Every position is coded, so vector v feeds slot v mod 4 and position t feeds tile t. A job
+    # of slots 1 and 2 in tiles 0 to 7, and of slots 2 and 3 in tiles 8 to 15, is an escape of
+    # ten zeros and takes seven steps. The other two slots take one step a job and drain, so
+    # each queue fills with jobs of two slots whose steps keep them busy while the drained
+    # slots stand idle and ready.
+    slow = [(1, 2) if tile < 8 else (2, 3) for tile in range(POSITIONS)]
+    vectors = []
+    for v in range(128):
+        scales = [63 if v % 4 in slow[tile] else 0 for tile in range(POSITIONS)]
+        vector = case.vector(v % 8, scales=scales, escapes=False)
+        vector.residuals = [escape_residual(rng, zeros=10) if s == 63 else 0 for s in scales]
+        vectors.append(vector)
+    case.run(vectors)
+    return case
+
+
 CASE_BUILDERS = {
     "latency": case_latency,
     "workload": case_workload,
@@ -696,6 +770,8 @@ CASE_BUILDERS = {
     "skew": case_skew,
     "config": case_config,
     "stage_rate": case_stage_rate,
+    "credits": case_credits,
+    "full_queue": case_full_queue,
 }
 
 

@@ -6,6 +6,13 @@ synth = "build/ymir_tile/results/asap7/ymir_tile/base/1_2_yosys.v"
 odb = "build/ymir_tile/results/asap7/ymir_tile/base/6_final.odb"
 gds = "build/ymir_tile/results/asap7/ymir_tile/base/6_final.gds"
 
+# The tile alone, with its return path driven, so that lane_valid is seen: the
+# top leaves it unread and times its latent write from return_valid instead
+[[extra_bench]]
+top = "ymir_tile_tb"
+files = ["tb/ymir_tile_tb.sv"]
+plusargs = ["+test=lane"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ymir_tile.sdc"]

@@ -1424,6 +1424,21 @@ module ymir_led_tb;
         test_stage_rate();
     endtask
 
+    // A case of its own after the run's case, from a core reset
+    task automatic case_after_reset(input string name);
+        $display("case %s after a core reset", name);
+        assert_core_reset();
+        load_case(name);
+        scan_expected_errors();
+        #(RESET_NS);
+        release_core_reset();
+        repeat (4) @(posedge pclk);
+        beats_enabled = 1'b1;
+        run_case();
+        check_case_end();
+        $display("case %s done: %0d beats taken, core cycle %0d", name, beats_accepted, cycle);
+    endtask
+
     // Core reset swept across the end of a read
 
     function automatic void report_sweep_run(input real from, input real to, input int length, input string label);
@@ -1694,6 +1709,8 @@ module ymir_led_tb;
                     fail("latency varies from vector to vector with no stall");
                 stage_rate_after_reset();
             end
+            "escapes": case_after_reset("full_queue");
+            "skew": case_after_reset("credits");
             "latency": begin
                 $display("FIGURE latency_cycles %0d", latency_max);
                 if (latency_max > 16)
