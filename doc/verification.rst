@@ -552,6 +552,12 @@ operations.
    * - ``par_ready``, ``bs_ready``, ``lat_valid``
      - low at every ``core_clk`` edge while ``core_rst_n`` is low, and
        never unknown after reset
+   * - ``bs_ready`` before ENABLE
+     - ahead of the first write that sets CTRL.ENABLE after a core reset,
+       once ``bs_ready`` has been low for 16 cycles or every beat is taken,
+       the beats taken equal those ahead of the first beat that would be
+       the fourth held in its substream, plus the two that the bitstream
+       skid buffer holds, or every beat when no substream reaches four
    * - ``apb_pready``
      - high within 200 ``pclk`` cycles of every access phase
    * - ``apb_pslverr``, ``apb_prdata``
@@ -754,6 +760,22 @@ release, and it takes well under a second. It is the only check that sees
 the tile's ``lane_valid``, so at a release a mutant of the tile's return
 path that changes ``lane_valid`` alone survives.
 
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+On the RTL of run 31 with the checks above, sign-off's mutation check
+caught every tile mutant (30 of 30, 20 of 20 in control) and 29 of 30 at
+the top. The top's survivor inverts the reset value of one substream's
+``available`` flag in ``bs_route`` (substream 21), not its credit count.
+The flag is read only through ``forward``, which ``head_valid`` holds low
+during the same reset and the cycle after it, and from the first edge
+after the release the flag loads from the unchanged count, so no output
+can differ. This follows from the RTL only: sign-off did not try to prove
+the mutant equivalent, because the design is too large for its proof. A
+mutant that gives the same substream two credits instead of three fails
+both the ``bs_ready`` check ahead of ENABLE (151 beats taken against 194
+in ``test=peak``) and the stage-rate case (456 cycles against 421).
+
 Scan shift simulation
 ---------------------
 
@@ -870,6 +892,9 @@ same flop's SI whatever the chain order. On the same tile database
 was refused with ``chain 0: no length: FAIL, scan_out never repeats the
 pattern; broken in the netlist (net 1'b0 has no driver)``, and ``cut``
 failed as in the release.
+On run 31's tile the middle flop's D net comes from a logic gate, so the
+``cut`` case cuts chain 0 and the test ended with 5 passed and 0 failed.
+Whether ``cut`` cuts the chain still depends on the chain order.
 
 .. list-table::
    :header-rows: 1

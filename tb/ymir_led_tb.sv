@@ -61,6 +61,12 @@ module ymir_led_tb;
     localparam int BOUNDARY_FIRST = 240;
     localparam int BOUNDARY_LAST = 660;
 
+    // Beat places before the first ENABLE. The bitstream skid buffer takes the beat that waits for a place
+    // and one more behind it before bs_ready falls.
+    localparam int BEAT_PLACES = 3;
+    localparam int BEAT_SKID = 2;
+    localparam int BEAT_SETTLE = 16;
+
     // Core reset sweep across the end of a read
     localparam int SWEEP_PCLK_BEFORE = 5;
     localparam int SWEEP_PCLK_AFTER = 1;
@@ -203,6 +209,8 @@ module ymir_led_tb;
     longint pclk_edges_after_apb_release = 0;
     bit enable_off = 1'b1;
     longint par_low_from = 0;
+    bit enable_seen = 1'b0;
+    int bs_low_cycles = 0;
 
     // STATUS bookkeeping
     bit window_open = 1'b0;
@@ -438,6 +446,8 @@ module ymir_led_tb;
         error_substream = '0;
         enable_off = 1'b1;
         par_low_from = 0;
+        enable_seen = 1'b0;
+        bs_low_cycles = 0;
     endfunction
 
     function automatic void report_latent_mismatch(input int index, input logic [263:0] expected);
@@ -539,6 +549,7 @@ module ymir_led_tb;
             end
 
             // Bitstream port
+            bs_low_cycles = bs_ready === 1'b0 ? bs_low_cycles + 1 : 0;
             if (bs_valid && bs_ready === 1'b1) begin
                 beats_accepted++;
                 last_progress = cycle;
@@ -686,16 +697,61 @@ module ymir_led_tb;
         probe_set(value[15:0]);
     endfunction
 
+    // Beats taken before the first ENABLE
+
+    function automatic int first_beat_without_place();
+        int held [64];
+        int substream;
+
+        foreach (held[index])
+            held[index] = 0;
+        for (int index = 0; index < beat_count; index++) begin
+            substream = int'(beats[1 + index][133:128]);
+            held[substream]++;
+            if (held[substream] > BEAT_PLACES)
+                return index;
+        end
+        return beat_count;
+    endfunction
+
+    task automatic check_early_beats();
+        int blocked;
+        int expected;
+
+        blocked = first_beat_without_place();
+        expected = blocked + BEAT_SKID < beat_count ? blocked + BEAT_SKID : beat_count;
+
+        // Nothing frees a place before ENABLE, so bs_ready stays low once it has fallen
+        wait (beats_accepted == beat_count || bs_low_cycles >= BEAT_SETTLE);
+        $display("%0d beats taken ahead of the first CTRL.ENABLE, %0d expected, core cycle %0d",
+                 beats_accepted, expected, cycle);
+        if (beats_accepted != expected) begin
+            if (blocked < beat_count)
+                fail($sformatf("%0d beats taken ahead of the first CTRL.ENABLE, expected %0d, as beat %0d is the fourth of substream %0d",
+                               beats_accepted, expected, blocked, beats[1 + blocked][133:128]));
+            else
+                fail($sformatf("%0d beats taken ahead of the first CTRL.ENABLE, expected all %0d",
+                               beats_accepted, expected));
+        end
+    endtask
+
     // Register access with bookkeeping
 
     task automatic register_write(input logic [11:0] address, input logic [31:0] data, output int outcome);
         logic [31:0] ignored;
         bit was_off;
+        int resets;
+
+        if (address == REG_CTRL && data[0] && !enable_seen)
+            check_early_beats();
 
         was_off = enable_off;
+        resets = core_reset_count;
         if (address == REG_CTRL && data[0])
             enable_off = 1'b0;
         apb_transfer(1'b1, address, data, outcome, ignored);
+        if (address == REG_CTRL && data[0] && outcome != REFUSED && resets == core_reset_count)
+            enable_seen = 1'b1;
 
         if (address == REG_CTRL) begin
             if (outcome == SERVED && !data[0]) begin
