@@ -81,5 +81,26 @@ The top's outline follows from the tile: its floorplan reads tile
 
 A first start of the top, with the bridge's assertion unarmed, was
 stopped in global routing so that the top would be built on the RTL that
-signs off; the second start took synthesis 132 s, floorplan 62 s,
-placement 846 s and the tree 248 s.
+signs off. The second start took synthesis 132 s, floorplan 62 s,
+placement 846 s, the tree 248 s and global routing with its repair
+3,691 s, on a machine shared with the tile's sign-off and the testbench
+work. The global routing step's own report (``5_1_grt.log``, slow
+corner)::
+
+    gate                 setup at SS   TNS        hold      slew misses
+    first route          -202.5 ps                -32.1 ps  262
+    repair_design        -135.4 ps                -32.1 ps  0
+    after repair 1        -34.9 ps   -128.0 ps   +9.6 ps   0
+    after repair 2        -28.9 ps   -332.5 ps  +10.1 ps   0
+    shift mode                                    +1.8 ps
+
+The first route left 843 gcell edges over capacity (run 29: 626), most on
+M4, M6 and M2. After the second repair the 25 endpoints that miss are all
+tile to tile, the return crossbar (worst ``tiles[0]`` into ``tiles[12]``
+``return_residual[5]``); the beat broadcast that bound run 30 no longer
+misses at this step. Run 29 read -11.4 ps at 2 endpoints here.
+
+Detailed routing started at 17:07 and had reached 14,167 violations
+after its second round (41,600 after the first) when this record was
+written; the finishing step, the ECO stage, the top's sign-off, flat
+timing, targets and scan shift have not run on this RTL.

@@ -108,3 +108,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 31,tile,drt,,,,,0,,,"12230 1869 1453 53 3 3 1 1 0 violations by round; 3660 s"
 31,tile,eco,14.4,,7.4,,0,,,"-2.9 ps before; 24 cells resized (6 up, 18 Vt), 67 nets routed again; 2186 s"
 31,tile,signoff,0.1,0.0,7.2,,0,38755,5757.0,"SIGNOFF OPEN, 26 passed; open: goals (die area 9970.1 against 9750); worst setup the input beat_data[98]; utilization 60.0%; bench 967.4, 1000, 15; mutants 93.3% and 95% in control; --record (a first run failed gatesim on the bridge's unarmed assertion)"
+31,top,grt,-28.85,-332.5,10.05,843,,,,"outline 675.00 x 337.50 um from the run 31 tile; first route -202.5 ps, 262 slew, 843 edges over capacity; after two repair rounds 25 endpoints, all tile to tile (return crossbar); 3691 s on a shared machine"
