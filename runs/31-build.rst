@@ -60,6 +60,16 @@ loaded, at the first ``core_clk`` edge, in Verilator runs that start
 registers at random values. The assertion is now armed from the second
 edge, and the second run above passed ``gatesim`` (24 of 24).
 
+The testbench then gained the ``credits`` and ``full_queue`` cases, the
+tile's own bench of ``lane_valid`` and the check of the beats taken ahead
+of ENABLE (be83cf1, dd9660b). A third full run on the same layout and
+that testbench (``signoff run signoff/ymir_tile.toml -j 3 --record``,
+17:50 to 18:46 on a shared machine) gave **SIGNOFF OPEN** again, 26
+checks passed, goals open, with every figure as above but the mutants:
+30 of 30 caught (2 more proved equivalent) and 20 of 20 in control, and
+96.7% by the design's own bench alone, since only the tile bench sees
+``lane_valid``.
+
 Own checks on the tile:
 
 - ``xcheck``: 499 cycles checked, no unknown control output; the run
@@ -100,7 +110,12 @@ tile to tile, the return crossbar (worst ``tiles[0]`` into ``tiles[12]``
 ``return_residual[5]``); the beat broadcast that bound run 30 no longer
 misses at this step. Run 29 read -11.4 ps at 2 endpoints here.
 
-Detailed routing started at 17:07 and had reached 14,167 violations
-after its second round (41,600 after the first) when this record was
-written; the finishing step, the ECO stage, the top's sign-off, flat
-timing, targets and scan shift have not run on this RTL.
+Detailed routing took 5,887 s and stopped after its tenth round, as set,
+with 2 violations left::
+
+    41,600  14,167  11,578  1,264  318  136  90  37  26  23  2
+
+The ECO stage routes its changed nets and their neighbours again, which
+in runs 29 and 30 ended at 0. The finishing step was running when this
+record was written; the ECO stage, the top's sign-off, flat timing,
+targets and scan shift have not run on this RTL.

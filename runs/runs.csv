@@ -109,3 +109,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 31,tile,eco,14.4,,7.4,,0,,,"-2.9 ps before; 24 cells resized (6 up, 18 Vt), 67 nets routed again; 2186 s"
 31,tile,signoff,0.1,0.0,7.2,,0,38755,5757.0,"SIGNOFF OPEN, 26 passed; open: goals (die area 9970.1 against 9750); worst setup the input beat_data[98]; utilization 60.0%; bench 967.4, 1000, 15; mutants 93.3% and 95% in control; --record (a first run failed gatesim on the bridge's unarmed assertion)"
 31,top,grt,-28.85,-332.5,10.05,843,,,,"outline 675.00 x 337.50 um from the run 31 tile; first route -202.5 ps, 262 slew, 843 edges over capacity; after two repair rounds 25 endpoints, all tile to tile (return crossbar); 3691 s on a shared machine"
+31,top,drt,,,,,2,,,"41600 14167 11578 1264 318 136 90 37 26 23 2 violations by round, stopped after ten rounds as set; 5887 s on a shared machine"
+31,tile,signoff,0.1,0.0,7.2,,0,38755,5757.0,"third run on the same layout with the testbench of dd9660b: SIGNOFF OPEN, 26 passed; open: goals (die area); mutants 30 of 30 and 20 of 20 (96.7% by the design's own bench alone); bench 967.4, 1000, 15; --record"

@@ -51,8 +51,9 @@ own checks started by hand.
 - Top: floorplan 675.00 x 337.50 um on the new tile; global routing
   with its repair read setup -28.9 ps at SS at 25 endpoints, all on the
   return crossbar between tiles, hold +10.1 ps and no slew miss (run 30's
-  RTL: -11.4 ps at this step in run 29). Detailed routing, the ECO stage
-  and the top's sign-off had not run to the end when this record was
+  RTL: -11.4 ps at this step in run 29). Detailed routing stopped after
+  its ten rounds with 2 violations, which the ECO stage routes again; the
+  ECO stage and the top's sign-off had not run when this record was
   written.
 
 ## Release 1.0
@@ -97,7 +98,7 @@ three beat places and the bridge's change.
 | peak throughput | 1000 vectors per kcycle | 1000 (run 31), and the stage-rate case at full rate (vectors 240 to 660 in 421 cycles) | testbench `test=peak` |
 | latency without stalls | at most 16 cycles | 15 (run 31) | testbench `test=latency` |
 | coverage, lines and branches | 90% | top 100% and 99.6% (run 28), tile 100% and 98.9% (run 31) | `signoff run`, coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | top 96.7% and 100% in control, tile 100% and 100% (run 31's RTL and testbench, `--only` runs; the top's one survivor cannot change an output, see the verification document, Surviving mutants) | `signoff run`, mutants |
+| mutants caught | 26 of 30, 14 of 20 in control | top 96.7% and 100% in control (`--only` run on run 31's RTL; its one survivor cannot change an output, see the verification document, Surviving mutants), tile 100% and 100%, 96.7% by the design's own bench alone (run 31) | `signoff run`, mutants |
 | tile cells | 44,000 (plan 22,000) | 37,473 synthesized, 38,755 routed (run 31) | `runs/31-build.rst` |
 | top cells of its own logic | 30,000, and 1.5 times that synthesized (plan 15,000) | 36,384 synthesized and 46,329 routed, counted by sign-off (run 28); the flow's first synthesis gave 44,306 (run 03) | `runs/28-release.rst`, `runs/03-top-tile-views.rst` |
 | tile setup and hold, SS and FF, both modes | 0 | setup +0.1 ps at SS (the input `beat_data[98]`), hold +7.2 ps at FF (met; run 31) | `runs/31-build.rst` |
