@@ -116,6 +116,7 @@ with 2 violations left::
     41,600  14,167  11,578  1,264  318  136  90  37  26  23  2
 
 The ECO stage routes its changed nets and their neighbours again, which
-in runs 29 and 30 ended at 0. The finishing step was running when this
-record was written; the ECO stage, the top's sign-off, flat timing,
-targets and scan shift have not run on this RTL.
+in runs 29 and 30 ended at 0. The finishing step then wrote the top's
+report, parasitics and GDS, and the ECO stage's first round started at
+18:46; it had not ended when this record was written. The top's
+sign-off, flat timing, targets and scan shift have not run on this RTL.
