@@ -117,6 +117,35 @@ with 2 violations left::
 
 The ECO stage routes its changed nets and their neighbours again, which
 in runs 29 and 30 ended at 0. The finishing step then wrote the top's
-report, parasitics and GDS, and the ECO stage's first round started at
-18:46; it had not ended when this record was written. The top's
-sign-off, flat timing, targets and scan shift have not run on this RTL.
+report, parasitics and GDS (196 s). A first start of the ECO stage was
+ended by the end of a working session; ``make top-eco`` started it again
+from the finished top, 19:09 to 21:30 for its first round at 12 threads.
+
+The ECO stage's report (``eco_1.log``, slow corner; the figures marked
+"with the tiles' uncertainty" count 49 ps more setup uncertainty at the
+tiles' clock pins, the flat-timing margin that the stage repairs to)::
+
+    round 1                              setup at SS   TNS        hold      slew
+    routed top, tiles' uncertainty       -135.3 ps   -10.237 ns   -3.1 ps   2
+    after repair_design (estimate)       -113.5 ps    -9.458 ns   -3.1 ps   0
+    after setup repair (estimate)        -141.3 ps    -6.549 ns   -3.1 ps   0
+    after hold repair                    -141.3 ps    -6.537 ns  +15.0 ps   0
+    routed, tiles' uncertainty            -68.4 ps    -2.803 ns   +6.2 ps   0
+    routed                                -52.8 ps    -1.588 ns   +5.9 ps   0
+
+The routed top read -119.3 ps at SS without the tiles' uncertainty before
+the ECO (a session of its own on ``final.odb`` and ``final.spef``), against
+-28.9 ps on the global routes. The worst path runs from ``tiles[0]``'s
+``result_residual[9]`` through the return crossbar into ``tiles[13]``'s
+``return_residual[9]``: the tile's port drives 32.0 fF at a 158 ps slew
+(439 ps from the clock pin), three buffers carry it to a fanout of 15
+crossbar gates, and the last OR3x2 drives 24.0 fF at 157 ps. The top's
+own register ``registers/gain_value[3]`` missed by 76.3 ps as well. The
+wire scale of the stage measured 1.1793 times the estimate's wire
+capacitance on 12,242 nets, and repair_design on the scaled estimate
+added 488 buffers on 366 nets for slew. The setup repair resized 1,397
+cells (1,050 of them to a faster threshold voltage) and added 114
+buffers; hold repair added 142 buffers; 1,436 cells were added in all,
+and 3,212 nets with 6,655 neighbours were routed again. The router went
+from 45,147 violations to 2 (one M3 and one M4 spacing) in the 20
+rounds set, 2 h 1 min; the second ECO round routes the nets again.

@@ -111,3 +111,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 31,top,grt,-28.85,-332.5,10.05,843,,,,"outline 675.00 x 337.50 um from the run 31 tile; first route -202.5 ps, 262 slew, 843 edges over capacity; after two repair rounds 25 endpoints, all tile to tile (return crossbar); 3691 s on a shared machine"
 31,top,drt,,,,,2,,,"41600 14167 11578 1264 318 136 90 37 26 23 2 violations by round, stopped after ten rounds as set; 5887 s on a shared machine"
 31,tile,signoff,0.1,0.0,7.2,,0,38755,5757.0,"third run on the same layout with the testbench of dd9660b: SIGNOFF OPEN, 26 passed; open: goals (die area); mutants 30 of 30 and 20 of 20 (96.7% by the design's own bench alone); bench 967.4, 1000, 15; --record"
+31,top,eco-1,-52.8,-1588,5.9,,2,,,"first ECO round at 12 threads, 19:09 to 21:30: routed top before it -135.3 ps with the tiles' 49 ps uncertainty (-119.3 without), after repair -141.3 ps on the scaled estimate (ratio 1.1793 over 12242 nets); 1436 cells added, 232 resized, 3212 nets and 6655 neighbours routed again, 45147 ... 2 violations in 20 router rounds; routed -68.4 ps with the tiles' uncertainty, -52.8 ps without; hold +5.9 ps"
