@@ -186,12 +186,12 @@ for the top and 1% for the tile.
      - run
    * - top
      - 2% (14 mV at 0.70 V)
-     - 0.67% (4.68 mV) on VDD, 0.65% (4.54 mV) on VSS, bumps as sources
-     - run 28
+     - 0.65% (4.53 mV) on VDD, 0.50% (3.47 mV) on VSS, bumps as sources
+     - run 31
    * - tile
      - 1%
-     - 0.20% (1.40 mV), fed over its M5 straps
-     - run 28
+     - 0.16% (1.10 mV), fed over its M5 straps
+     - run 31
 
 Clocks
 ------
@@ -211,10 +211,11 @@ Clocks
 
 The top's own tree carries ``core_clk`` from its pin to the registers and
 to each tile's clock pin, ahead of the top's registers by the tile's own
-insertion delay. Sign-off measured a mean clock arrival of 612.6 ps at SS
-(472.2 ps at TT, 390.5 ps at FF), a skew of 111.1 ps over the block's
-registers and 47.4 ps over the 1,188 registers on port paths, at most
-55.6 ps, and a clock-pin slew of 46.2 ps at TT (run 28). The port
+insertion delay. Sign-off measured a mean clock arrival of 632.0 ps at SS
+(488.7 ps at TT, 405.2 ps at FF), a skew of 127.3 ps over the block's
+registers and 68.6 ps over the 1,188 registers on port paths, against at
+most 55.6 ps (an open item below), and a clock-pin slew of 42.8 ps at TT
+(run 31). The port
 budgets count from the mean clock arrival at the block's registers, so
 you must balance your tree so that the registers on your side of
 ``par_*``, ``bs_*`` and ``lat_*`` are clocked at that arrival. The top's
@@ -328,17 +329,18 @@ chain mixing clocks.
      - flip-flops
    * - 2t and 2t + 1, inside tile t
      - ``core_clk``
-     - 2,313 and 2,314 (run 28)
+     - 2,567 and 2,568 (run 31)
    * - 32 and 33, the top's flip-flops west and east of the middle
      - ``core_clk``
-     - 4,004 and 4,054 (run 28)
+     - 4,004 and 4,054 (run 31)
    * - 34, the APB bridge
      - ``pclk``
-     - 83 (run 28)
+     - 84 (run 31)
 
-All 35 chains, 82,173 flip-flops, shifted their patterns in the scan shift
-simulation of release 1.0 (run 28). ``SDFH`` has only an inverted output, so a chain
-with an odd number of inversions returns its pattern inverted.
+All 35 chains, 90,302 flip-flops, shifted their patterns in the scan
+shift simulation of run 31's top (82,173 in release 1.0, run 28).
+``SDFH`` has only an inverted output, so a chain with an odd number of
+inversions returns its pattern inverted.
 
 .. list-table::
    :header-rows: 1
@@ -373,31 +375,32 @@ Performance and power
      - run
    * - sustained throughput (``test=workload``)
      - at least 950 vectors per kcycle
-     - 965.1
-     - run 28
+     - 967.4
+     - run 31
    * - peak throughput (``test=peak``)
      - 1000 vectors per kcycle
      - 1000
-     - run 28
+     - run 31
    * - latency without stalls (``test=latency``)
      - at most 16 cycles
      - 15
-     - run 28
+     - run 31
    * - power at the sustained workload, TT
      -
-     - 101.07 mW, 92.61 mW of it in the tiles (5.788 mW each)
-     - run 28
+     - 97.41 mW, 89.15 mW of it in the tiles (5.572 mW each)
+     - run 31
 
 Open items
 ----------
 
-The block is not signed off. In release 1.0 (run 28, 4f79efc) the tile
-passed sign-off, and the top passed 25 checks, routing, LVS, DRC, clocks,
-grid and IR among them, and failed slack and electrical; its sign-off
-record is kept open, and grid and IR failed only on stale rows of the
-release's pending list. The views of release 1.0 come from that top. The
-open items are the rows of the sign-off pending list
-(``runs/28-release.rst``).
+The block is not signed off. Run 31 built both levels on the current
+RTL: the tile gave SIGNOFF OPEN, every check passed but its die-area
+goal, and the top gave SIGNOFF FAIL on slack, electrical and clocks
+(``runs/31-build.rst``). Release 1.0 (run 28, 4f79efc) was built on the
+RTL before three beat places; its tile passed sign-off and its top failed
+slack and electrical (``runs/28-release.rst``). The views that ``make
+views`` writes come from the latest build. The open items are the rows of
+the sign-off pending list.
 
 .. list-table::
    :header-rows: 1
@@ -405,28 +408,34 @@ open items are the rows of the sign-off pending list
    * - item
      - figure
      - run
-   * - top slack
-     - setup -107.1 ps at SS (202 endpoints, the gain lookup), +101.1 ps
-       at TT, +161.6 ps at FF; hold -5.2 ps at FF (28 shift endpoints in
-       the release table), +14.8 ps at SS
-     - run 28
-   * - top electrical
-     - slew over the limit at ``scan_out[32]``, 531.6 ps against 320 ps,
-       and at ``wire3955/A``, 326.5 ps
-     - run 28
+   * - top setup
+     - -88.6 ps at SS (53 endpoints, the return crossbar into the east
+       tiles), +153.7 ps at TT, +225.8 ps at FF; ``bs_ready`` -13.3 ps at
+       SS
+     - run 31
+   * - top hold
+     - -7.2 ps at FF (191 paths from ``par_data``, ``bs_data`` and
+       ``bs_substream``), +24.1 ps at SS
+     - run 31
+   * - top slew
+     - 3 register-file pins 0.5 to 1.0 ps over 320 ps at FF
+     - run 31
+   * - top port skew
+     - 68.6 ps at SS, 61.2 ps at TT, 56.4 ps at FF, against 55.6 ps
+     - run 31
    * - flat timing across both levels
-     - function setup -107.1 ps at SS (338 endpoints, 283 of them across
-       the tile boundary), hold -5.2 ps at FF in both modes (11
-       endpoints in the top)
-     - run 28
-   * - sign-off record
-     - the recorded figures predate run 21's outline and moved with it
-       and with the new routing (die 216,297.8 um2 against 196,530)
-     - run 28
+     - function setup -85.0 ps at SS (51 endpoints, 44 of them across the
+       tile boundary), hold -7.1 ps at FF in both modes (4 endpoints
+       across the boundary)
+     - run 31
+   * - die area
+     - tile 9,970.1 um2 against 9,750; top 227,812.5 um2 against 221,000;
+       both goals were derived for the tile with two beat places a
+       substream
+     - run 31
 
-The clock figures are met: clock-pin slew 46.2 ps at TT against 60 ps,
-port skew 47.4 ps at SS against 55.6 ps. The static drop is 0.67% on VDD
-(4.68 mV) and 0.65% on VSS (run 28).
+Met at the top in run 31: DRC, LVS and routing, clock-pin slew (42.8 ps
+at TT against 60 ps) and the static drop (0.65% on VDD, 4.53 mV).
 
 Views
 -----

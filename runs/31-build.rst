@@ -149,3 +149,93 @@ buffers; hold repair added 142 buffers; 1,436 cells were added in all,
 and 3,212 nets with 6,655 neighbours were routed again. The router went
 from 45,147 violations to 2 (one M3 and one M4 spacing) in the 20
 rounds set, 2 h 1 min; the second ECO round routes the nets again.
+
+The second round (``eco_2.log``, 21:30 to 23:47) started from the first
+round's routed database and its extracted parasitics::
+
+    round 2                              setup at SS   TNS        hold      slew
+    routed top, tiles' uncertainty        -68.4 ps    -2.803 ns   +6.2 ps   0
+    after setup repair (estimate)        -137.0 ps    -1.876 ns   +6.2 ps   1
+    after hold repair                    -137.0 ps    -1.876 ns  +15.0 ps   1
+    routed, tiles' uncertainty           -104.6 ps    -2.082 ns   +9.1 ps   3
+    routed                                -88.6 ps    -1.186 ns   +6.8 ps   3
+
+The wire scale measured 1.1752 over 12,557 nets. Setup repair took the
+failing endpoints from 350 to 61 and the TNS from -2.827 to -1.876 ns,
+but its worst endpoint from -68.4 to -137.0 ps on the estimate
+(``return_residual[6]`` into ``tiles[14]``), and it stayed the worst once
+routed: -88.6 ps against the first round's -52.8 ps. Hold repair added
+59 buffers. The stage added 371 cells and changed the footprint of 165,
+routed 1,032 nets and 2,562 neighbours again, and the router went from
+48,372 violations to 0 in 19 rounds (2 h 2 min). Three register-file
+inputs (``registers/_09375_/A2`` and two more) ended 0.5 to 1.0 ps over
+their 320 ps slew limit. ``make top-eco`` took 16,443 s for both rounds
+and the finishing report.
+
+Top sign-off (``signoff run signoff/ymir_led.toml -j 12 --record``,
+23:47 to 00:53): **SIGNOFF FAIL**, 24 checks passed; failed: slack,
+electrical and clocks, every failing item under its own row in
+``signoff/pending``; open: goals (the die area, 227,812.5 um2 against
+221,000) and levels (the tile's OPEN).
+
+- ``slack``: setup -88.6 ps at SS, 53 of 19,899 endpoints, 1.186 ns in
+  all, the worst ``tiles[0]`` ``result_position[2]`` into ``tiles[14]``
+  ``return_residual[6]``; +153.7 ps at TT and +225.8 ps at FF. Output
+  setup: ``bs_ready`` -13.3 ps at SS, from
+  ``resets/core_sync/second_stage``. Hold -7.2 ps at FF in both modes,
+  191 of 17,717 endpoints, 0.419 ns in all, every one from an input
+  (160 ``par_data``, 25 ``bs_data``, 6 ``bs_substream``); the worst,
+  ``par_data[5]`` into ``parameters/entry_one[5]``, captured 67.3 ps
+  after ``registers/cfg_valid[4]``, the register that the input budget
+  counts from at FF. Hold +24.1 ps at SS and +10.4 ps at TT.
+- ``electrical``: 3 pins over at FF, ``registers/_09375_/A2`` at
+  321.0 ps and ``registers/_09060_/A2`` at 320.8 ps against 320 ps.
+- ``clocks``: port skew 68.6 ps at SS, 61.2 ps at TT and 56.4 ps at FF
+  against 55.6 ps; ``latents/head[177]`` is clocked at 563.5 ps at SS
+  against a mean of 632.0 ps, and 264 of the 1,188 port registers are
+  over at SS. Clock-pin slew 42.8 ps at TT; mean arrival 632.0 ps at SS.
+- ``ir``: 0.65% (4.53 mV) on VDD, 0.50% on VSS; ``power`` 97.41 mW, 89.15 mW
+  of it in the tiles (5.572 mW each).
+- ``drc``: the deck on 463 of the die's 2,312 windows, no marker in a
+  judged rule (507,490 in 18 stock rules), 3,948 s. ``lvs``, ``routing`` (0 violations), ``equiv``,
+  ``rtl``, ``gatesim`` (24 of 24), ``bench``, ``coverage`` (lines 100%,
+  branches 99.6%), ``mutants`` (96.7%, 93.3% by the design's own bench alone, and 100% in
+  control; survivor 11,
+  the reset value of ``bitstream.credits[21].available``) pass; 36,589
+  cells synthesized, 48,908 placed (7,692.9 um2).
+
+Own checks on the top (``make targets targets-test scan-shift
+top-image-final views``, 23:47 to 23:59, then ``make flat``):
+
+- ``targets``: top SLVT 15.3% (7,465 of 48,908 own cells, 7,692.9 um2),
+  whole design 17.6% of 668,988 cells; outline 675.00 x 337.50 um, 2.000;
+  16 tiles in 2 rows and 8 columns; channels 11.92 um, end strips 11.74
+  to 11.77 um, spine 53.46 um. ``targets-test`` refused the SLVT tile and
+  the top with a 15 um channel.
+- ``scan-shift``: top 36 passed, 0 failed: 35 chains, 32 tile chains of
+  2,567 and 2,568, top chains of 4,004 and 4,054, the ``pclk`` chain of
+  84 (83 before the bridge's third acknowledge register), 90,302 scan
+  flops; tile 3 passed.
+- ``flat`` (on the sign-off netlists and parasitics of both levels):
+
+  ::
+
+      mode   corner  setup WNS  failing  hold WNS  failing
+      func   SS      -85.0      51       22.7      0
+      func   FF      201.8      0        -7.1      4
+      shift  SS      4560.1     0        22.7      0
+      shift  FF      4761.2     0        -7.1      4
+
+  The 51 setup endpoints at SS: 44 across the tile boundary at up to
+  -85.0 ps, 7 in the top at up to -27.2 ps, none inside a tile (+0.8 ps).
+  The 4 hold endpoints at FF are across the boundary, from ``releaser``
+  and ``registers`` into the port registers of ``tiles[5]`` to
+  ``tiles[7]``; the top's sign-off reads the same pins at +6.8 ps through
+  the tile's timing view.
+- ``views``: every view written (23:53 to 23:59).
+
+What changed from run 30 to run 31 at the top: the RTL (three beat
+places, the bridge), the die (675.00 x 337.50 um against 657.72 x
+328.86 um) and the ECO stage's wire scale (727283e). The tree settings
+did not change. The causes of the port skew and of the hold difference
+between the ECO stage and sign-off have not been found.

@@ -112,3 +112,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 31,top,drt,,,,,2,,,"41600 14167 11578 1264 318 136 90 37 26 23 2 violations by round, stopped after ten rounds as set; 5887 s on a shared machine"
 31,tile,signoff,0.1,0.0,7.2,,0,38755,5757.0,"third run on the same layout with the testbench of dd9660b: SIGNOFF OPEN, 26 passed; open: goals (die area); mutants 30 of 30 and 20 of 20 (96.7% by the design's own bench alone); bench 967.4, 1000, 15; --record"
 31,top,eco-1,-52.8,-1588,5.9,,2,,,"first ECO round at 12 threads, 19:09 to 21:30: routed top before it -135.3 ps with the tiles' 49 ps uncertainty (-119.3 without), after repair -141.3 ps on the scaled estimate (ratio 1.1793 over 12242 nets); 1436 cells added, 232 resized, 3212 nets and 6655 neighbours routed again, 45147 ... 2 violations in 20 router rounds; routed -68.4 ps with the tiles' uncertainty, -52.8 ps without; hold +5.9 ps"
+31,top,eco-2,-88.6,-1186,6.8,,0,,,"second ECO round, 21:30 to 23:47, on the first round's routed database: repair -68.4 to -137.0 ps on the scaled estimate (ratio 1.1752 over 12557 nets), failing endpoints 350 to 61; 371 cells added, 165 changed in footprint, 1032 nets and 2562 neighbours routed again, 48372 ... 0 violations in 19 router rounds; routed -104.6 ps with the tiles' uncertainty, -88.6 ps without (return_residual[6] into tiles[14]); hold +6.8 ps; 3 slew pins 0.5 to 1.0 ps over 320 ps; make top-eco 16443 s"
+31,top,signoff,-88.6,-1186,-7.2,,0,48908,7692.9,"SIGNOFF FAIL, 24 passed; failed: slack (setup at SS, the return crossbar, 53 endpoints; bs_ready -13.3 ps at SS; hold -7.2 ps at FF on 191 input paths), electrical (3 pins up to 1.0 ps over at FF), clocks (port skew 68.6 ps at SS); open: goals (die area), levels; DRC clean on 463 windows (3948 s); IR 0.65%; 97.41 mW; --record"
+31,top,flat,-85.0,-1187.4,-7.1,,,668988,,"make flat after the two ECO rounds: func SS 51 failing (44 across the tile boundary, 7 in the top at up to -27.2 ps, none inside a tile); hold -7.1 ps at FF in both modes at 4 endpoints across the boundary; shift setup met"

@@ -1,20 +1,20 @@
 name,figure,value
 ymir_led,bench_latency_cycles,15
 ymir_led,bench_peak_vectors_per_kcycle,1000
-ymir_led,bench_vectors_per_kcycle,965.1
-ymir_led,cell_area_um2,7505.33
-ymir_led,core_area_um2,214171
-ymir_led,die_area_um2,216298
+ymir_led,bench_vectors_per_kcycle,967.4
+ymir_led,cell_area_um2,7692.93
+ymir_led,core_area_um2,225630
+ymir_led,die_area_um2,227812
 ymir_led,excepted_endpoints,11318
 ymir_led,exceptions,8
-ymir_led,hold_slack_ns,0.008659
+ymir_led,hold_slack_ns,-0.007152
 ymir_led,max_delays_ns,33.333
 ymir_led,period_ns,1.111
-ymir_led,power_mw,101.096
-ymir_led,setup_slack_ns,-0.038497
-ymir_led,synth_cells,36384
-ymir_led,timed_endpoints,40472
-ymir_led,wire_length_um,1.05768e+06
+ymir_led,power_mw,97.408
+ymir_led,setup_slack_ns,-0.08857
+ymir_led,synth_cells,36589
+ymir_led,timed_endpoints,40476
+ymir_led,wire_length_um,1.08604e+06
 ymir_tile,bench_latency_cycles,15
 ymir_tile,bench_peak_vectors_per_kcycle,1000
 ymir_tile,bench_vectors_per_kcycle,967.4

@@ -19,23 +19,27 @@ boundaries, and the APB bridge keeps its read data stable under a core
 reset. Run 31 builds both levels on that RTL from an empty build folder.
 Its tile gives SIGNOFF OPEN: every check passes but the die-area goal,
 which was derived for the tile with two beat places and stands open in
-`signoff/pending` (`runs/31-build.rst`). The top of run 31 had not been
-through its ECO stage and sign-off when this record was written; the
-latest top sign-off is run 30's, of the RTL before the change, which
-missed setup by 38.5 ps at SS at 7 endpoints and passed every other
-check (`runs/30-top.rst`). Each miss stands below with its best figure
-and cause.
+`signoff/pending` (`runs/31-build.rst`). The top of run 31, after its
+two ECO rounds, gives SIGNOFF FAIL: setup -88.6 ps at SS at 53 endpoints
+on the return crossbar, hold -7.2 ps at FF on 191 input paths, `bs_ready`
+13.3 ps late at SS, three pins up to 1.0 ps over their slew limit, and a
+port skew of 68.6 ps at SS against 55.6 ps; flat timing reads setup
+-85.0 ps at SS and hold -7.1 ps at FF. Run 30, on the RTL before the
+change, missed only setup, by 38.5 ps at SS at 7 endpoints
+(`runs/30-top.rst`). Each miss stands below with its figure and, where
+found, its cause.
 
 ## Latest build: run 31
 
 Run 31 is the flow of main from an empty build folder, stage by stage
 (`make tile-abstract`, then `make top-eco`), with the sign-off runs and
-own checks started by hand.
+own checks started by hand (`make targets targets-test scan-shift
+top-image-final views flat`).
 
 | level | verdict | failed or open | passed |
 |---|---|---|---|
 | `ymir_tile` | SIGNOFF OPEN | goals (die area 9,970.1 um2 against 9,750, open) | 26 checks |
-| `ymir_led` | not yet run on run 31 (run 30: SIGNOFF FAIL, on the RTL before the change) | run 30: slack (open) | run 30: 27 checks |
+| `ymir_led` | SIGNOFF FAIL | slack (setup at SS, `bs_ready` at SS, hold at FF), electrical (slew at FF), clocks (port skew at SS, TT and FF), each under its row in `signoff/pending`; open: both die-area goals and the tile's OPEN | 24 checks, DRC among them |
 
 - Tile: 37,473 cells synthesized (5,004.4 um2), 38,755 routed, die
   70.74 x 140.94 um at 60.0% utilization; setup +0.1 ps at SS (an input
@@ -51,10 +55,28 @@ own checks started by hand.
 - Top: floorplan 675.00 x 337.50 um on the new tile; global routing
   with its repair read setup -28.9 ps at SS at 25 endpoints, all on the
   return crossbar between tiles, hold +10.1 ps and no slew miss (run 30's
-  RTL: -11.4 ps at this step in run 29). Detailed routing stopped after
-  its ten rounds with 2 violations, which the ECO stage routes again; the
-  ECO stage and the top's sign-off had not run when this record was
-  written.
+  RTL: -11.4 ps at this step in run 29). After detailed routing the top
+  read -119.3 ps; the ECO stage's first round left -52.8 ps and its
+  second -88.6 ps once routed, since the second round's setup repair
+  made its worst endpoint worse on the estimate while it cut the failing
+  endpoints from 350 to 61; 0 router violations at the end.
+- Top sign-off: setup -88.6 ps at SS (53 of 19,899 endpoints, 1.186 ns),
+  `tiles[0]` into `tiles[14]` through the return crossbar; +153.7 ps at
+  TT and +225.8 ps at FF. Hold -7.2 ps at FF (191 input paths, 160 of
+  them on `par_data`), +24.1 ps at SS. `bs_ready` -13.3 ps at SS. Three
+  register-file pins 0.5 to 1.0 ps over 320 ps at FF. Port skew 68.6 ps
+  at SS, 61.2 at TT, 56.4 at FF against 55.6 ps (`latents/head[177]`
+  clocked early). DRC clean on 463 windows (3,948 s); IR drop 0.65% on
+  VDD; power 97.41 mW; LVS, routing, equivalence, gate simulation,
+  bench, coverage and mutants pass.
+- Own checks on the top: targets (SLVT 15.3% of 48,908 own cells, whole
+  design 17.6%; outline 2.000; widest channel 11.92 um) and targets-test
+  pass; scan shift passes 35 chains of 90,302 flops (tile chains of
+  2,567 and 2,568, top chains of 4,004 and 4,054, the `pclk` chain of
+  84); flat timing: func setup -85.0 ps at SS (44 endpoints across the
+  tile boundary, 7 in the top at up to -27.2 ps, none inside a tile),
+  hold -7.1 ps at FF in both modes (4 endpoints across the boundary),
+  shift setup met. `make views` wrote every view.
 
 ## Release 1.0
 
@@ -97,26 +119,26 @@ three beat places and the bridge's change.
 | sustained throughput | at least 950 vectors per kcycle | 967.4 (run 31, the tile's sign-off bench; 965.1 in release 1.0) | `signoff run`, bench |
 | peak throughput | 1000 vectors per kcycle | 1000 (run 31), and the stage-rate case at full rate (vectors 240 to 660 in 421 cycles) | testbench `test=peak` |
 | latency without stalls | at most 16 cycles | 15 (run 31) | testbench `test=latency` |
-| coverage, lines and branches | 90% | top 100% and 99.6% (run 28), tile 100% and 98.9% (run 31) | `signoff run`, coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | top 96.7% and 100% in control (`--only` run on run 31's RTL; its one survivor cannot change an output, see the verification document, Surviving mutants), tile 100% and 100%, 96.7% by the design's own bench alone (run 31) | `signoff run`, mutants |
+| coverage, lines and branches | 90% | top 100% and 99.6%, tile 100% and 98.9% (run 31) | `signoff run`, coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | top 96.7% (93.3% by the design's own bench alone) and 100% in control (run 31's sign-off; its one survivor cannot change an output, see the verification document, Surviving mutants), tile 100% and 100%, 96.7% by the design's own bench alone (run 31) | `signoff run`, mutants |
 | tile cells | 44,000 (plan 22,000) | 37,473 synthesized, 38,755 routed (run 31) | `runs/31-build.rst` |
-| top cells of its own logic | 30,000, and 1.5 times that synthesized (plan 15,000) | 36,384 synthesized and 46,329 routed, counted by sign-off (run 28); the flow's first synthesis gave 44,306 (run 03) | `runs/28-release.rst`, `runs/03-top-tile-views.rst` |
+| top cells of its own logic | 30,000, and 1.5 times that synthesized (plan 15,000) | 36,589 synthesized and 48,908 routed, counted by sign-off (not met; run 31); the flow's first synthesis gave 44,306 (run 03) | `runs/31-build.rst`, `runs/03-top-tile-views.rst` |
 | tile setup and hold, SS and FF, both modes | 0 | setup +0.1 ps at SS (the input `beat_data[98]`), hold +7.2 ps at FF (met; run 31) | `runs/31-build.rst` |
 | tile slew, clock-pin slew | Liberty's limit, 60 ps | no pin over; clock pins 22.5 ps at TT (met; run 31) | `runs/31-build.rst` |
 | tile DRC, LVS, routing, equivalence, crossings | clean | clean (run 31) | `runs/31-build.rst` |
 | tile static IR drop | 1% (the tile's share of 3%) | 0.16% (1.10 mV) at 5.572 mW (run 31) | `runs/31-build.rst` |
 | tile utilization | 60%, within one point | 60.0% routed (run 31) | `scripts/check_targets.tcl` |
 | tile die area | at most 9,750 um2 | 9,970.1 um2, 70.74 x 140.94 um (not met; run 31). The limit was derived for the tile with two beat places a substream; with three, the same derivation gives this die | `signoff run`, goals |
-| SLVT share | at most 35% a level | tile 17.7% (run 31), top 13.2% of its own 47,547 cells, whole design 17.8% (met; run 30) | `scripts/check_targets.tcl` |
+| SLVT share | at most 35% a level | tile 17.7%, top 15.3% of its own 48,908 cells, whole design 17.6% (met; run 31) | `scripts/check_targets.tcl` |
 | outline | 2:1, plain channels at most 12 um, die at most 221,000 um2 | run 31's floorplan: 675.00 x 337.50 um (2.000, 227,812.5 um2, over the limit, which was derived for the tile with two beat places; derived again for three, at most 676.08 x 338.04 um), spine 53.46 um, channels 11.92 um, end strips 11.74 and 11.77 um; release 1.0: 657.72 x 328.86 um (met; run 28) | `scripts/check_targets.tcl` on the routed top (run 28) |
-| top setup and hold after routing, SS and FF | 0 | after two ECO rounds: setup -38.5 ps at SS (7 endpoints, the beat broadcast into `tiles[14]` and `tiles[15]`); hold met at every corner, +8.7 ps at FF (not met; run 30). Release 1.0: setup -107.1 ps at SS (202 endpoints), hold -5.2 ps at FF (run 28) | `runs/30-top.rst`, `runs/28-release.rst` |
-| top slew, clock-pin slew | Liberty's limit, 60 ps | no pin over at any corner (worst 279.8 ps against 320 at SS); clock pins 51.2 ps at TT, port skew 40.4 ps at SS against 55.6 (met; run 30); `scan_out[32]` within its limit since the port repeaters (531.6 ps in run 28) | `runs/30-top.rst` |
-| top DRC, LVS, routing | clean | 0 router violations after 9 rounds; LVS and routing clean; DRC clean on the deck's 436 of 2,178 windows, 474,168 markers in 17 stock rules aside (run 28) | `runs/28-release.rst` |
-| top equivalence, gate simulation, structure, grid | clean | pass (run 28); the grid and IR checks passed every item | `runs/28-release.rst` |
-| top static IR drop | 2% | 0.67% on VDD (4.68 mV), 0.65% on VSS (4.54 mV) (run 28) | `runs/28-release.rst` |
-| power, sustained workload | | 101.07 mW, 92.61 mW of it in the tiles (5.788 mW each) (run 28) | `signoff run`, power |
-| scan shift | every chain | top 35 of 35 chains (82,173 scan flops: 32 tile chains of 2,313 and 2,314, top chains 32 and 33 of 4,004 and 4,054, chain 34 of 83 on `pclk`), tile 2 of 2 (run 31: 2,567 and 2,568 flops) | `scripts/scan_shift.sh` |
-| flat timing across both levels | 0 | func setup -51.9 ps at SS (11 endpoints, all across the tile boundary); hold met at SS and FF in both modes (+9.2 ps at FF); shift setup met (not met; run 30) | `scripts/flat_timing.sh` |
+| top setup and hold after routing, SS and FF | 0 | after two ECO rounds: setup -88.6 ps at SS (53 endpoints, the return crossbar into `tiles[12]` to `tiles[15]`), `bs_ready` -13.3 ps at SS; hold -7.2 ps at FF (191 input paths), +24.1 ps at SS (not met; run 31). Run 30, on the RTL before three beat places: setup -38.5 ps at SS (7 endpoints), hold met. Release 1.0: setup -107.1 ps at SS (202 endpoints), hold -5.2 ps at FF (run 28) | `runs/31-build.rst`, `runs/30-top.rst`, `runs/28-release.rst` |
+| top slew, clock-pin slew, port skew | Liberty's limit, 60 ps, 55.6 ps | 3 register-file pins over at FF, by 0.5 to 1.0 ps (321.0 ps against 320); clock pins 42.8 ps at TT; port skew 68.6 ps at SS, 61.2 at TT, 56.4 at FF (not met; run 31). Run 30: no pin over, port skew 40.4 ps at SS (met) | `runs/31-build.rst` |
+| top DRC, LVS, routing | clean | 0 router violations after the ECO stage; LVS and routing clean; DRC clean on the deck's 463 of 2,312 windows, 507,490 markers in 18 stock rules aside (run 31) | `runs/31-build.rst` |
+| top equivalence, gate simulation, structure, grid | clean | pass (run 31); the grid and IR checks passed every item | `runs/31-build.rst` |
+| top static IR drop | 2% | 0.65% on VDD (4.53 mV), 0.50% on VSS (3.47 mV) (run 31) | `runs/31-build.rst` |
+| power, sustained workload | | 97.41 mW, 89.15 mW of it in the tiles (5.572 mW each) (run 31) | `signoff run`, power |
+| scan shift | every chain | top 35 of 35 chains (90,302 scan flops: 32 tile chains of 2,567 and 2,568, top chains 32 and 33 of 4,004 and 4,054, chain 34 of 84 on `pclk`), tile 2 of 2 (run 31) | `scripts/scan_shift.sh` |
+| flat timing across both levels | 0 | func setup -85.0 ps at SS (51 endpoints: 44 across the tile boundary, 7 in the top at up to -27.2 ps, none inside a tile); hold -7.1 ps at FF in both modes (4 endpoints across the boundary), +22.7 ps at SS; shift setup met (not met; run 31) | `scripts/flat_timing.sh` |
 
 NUM_CLASSES is 6, the value in the accepted range of 6 to 10 that comes
 nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
@@ -140,33 +162,28 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
   read.
 - `make signoff` ends in failure when a level or an own check fails
   (ab6cd3f).
-- Top routing, LVS and DRC: 0 router violations, LVS clean and DRC clean
-  on the deck's windows since run 26 (runs 28 to 30; run 30 after two
-  ECO rounds: the deck's 258 rules, 3,127 s).
-- Top clock: clock-pin slew at most 60 ps at TT at every register, port
-  skew within 55.6 ps at SS, the tiles' insertion balanced (since run 27;
-  run 30: 51.2 ps and 40.4 ps).
+- Top routing, LVS and DRC: 0 router violations and LVS clean (run 31);
+  DRC clean on the deck's 463 of 2,312 windows, 507,490 markers in 18
+  stock rules aside (run 31, 3,948 s).
+- Top clock-pin slew: at most 60 ps at TT at every register since run 27
+  (run 31: 42.8 ps).
 - Top grid and IR: the chain-end buffers' supply pins are on the grid
-  since the tree step connects them (51d82fc); 0.67% drop on VDD (runs 28
-  to 30).
+  since the tree step connects them (51d82fc); 0.65% drop on VDD (run
+  31).
 - Top structure, equivalence, the RTL comparison, gate simulation,
-  crossings, power, macros, constraints and exceptions: pass (run 28).
+  crossings, power, macros, constraints and exceptions: pass (run 31).
 - Ports: `lat_*` come straight from flops (run 19); `scan_in` hold met
   by free-running chain ends (run 27).
 - Hand-off views: `make views` writes every view (run 28, 239 s).
-- Top hold: met at every corner after the ECO stage (run 30: +8.7 ps at
-  FF, +22.1 ps at SS; -5.2 ps at FF in release 1.0).
-- Top slew and capacitance: no miss at any corner after two ECO rounds
-  (run 30); run 29's two tile inputs behind one buffer that its ECO had
-  sized for no wire are within the view's 250 ps.
-- Sign-off record: the top's figures were recorded from run 30's sign-off
+- Sign-off record: the top's figures were recorded from run 31's sign-off
   (`signoff run --record`, `runs/signoff.csv`).
 - `scan_out[32]` slew: within its limit since the repeaters on the
   `scan_out` port nets (run 29; 531.6 ps in release 1.0).
 - Top ECO stage: its routing of the changed nets converges (0 violations
-  in 9 rounds on release 1.0's top, side run 29-e1; in 12 and 14 rounds
-  in run 30's two rounds), and sign-off reads its own setup figure to the
-  digit; it is part of `make signoff`.
+  in 19 rounds in run 31's second round; 2 left after the 20 rounds of
+  its first, routed again by the second), and sign-off reads its own
+  setup figure to the digit (-88.6 ps in run 31); it is part of `make
+  signoff`.
 
 ## Open items
 
@@ -179,35 +196,45 @@ Each stands in `signoff/pending` too.
   need 9,667 um2 of core at 60% utilization, and the specification's
   derivation gives a tile of 70.74 x 140.94 um and a top of at most
   676.08 x 338.04 um (228,539 um2).
-- Top on run 31's RTL: its ECO stage, sign-off, flat timing, targets and
-  scan shift have not been run on it yet. The figures below are of run
-  30, on the RTL before the change.
-
-- Top setup after routing: -38.5 ps at SS (7 endpoints, 0.119 ns in
-  all) after two ECO rounds (run 30). The worst run from
-  `bitstream/beat_data[64]` and its neighbours into `tiles[14]` and
-  `tiles[15]`, the far east of the die, through some 15 repeaters; one
-  return-crossbar path into `tiles[1]` reads -21.2 ps. Cause: each round
-  times the nets that it changes or adds on the placement estimate until
-  they are routed, and extraction finds 1.165 times the estimate's wire
-  capacitance on the top's nets (11,248 nets of 5 fF or more), so the
-  second round read +13.7 ps after repair and -38.5 ps once routed. Run
-  29's one round, which timed its changed nets with no wire at all,
-  left -92.2 ps at 64 endpoints (release 1.0: -107.1 ps at 202). Side
-  run 30-e1 (`runs/30-side.rst`) ran a third round with the estimate's
-  wire capacitance scaled by that ratio, outside the flow: sign-off
-  without DRC read -10.4 ps at 2 endpoints, hold met and no slew miss;
-  a fourth such round (side run 30-e2) met every timing item of sign-off
-  without DRC (setup +4.8 ps at SS, hold +7.9 ps at FF). Neither is in
-  the flow yet, and neither layout has been through the DRC or flat
-  timing.
-- Flat timing across both levels: func setup -51.9 ps at SS (11
-  endpoints, all across the tile boundary, the worst the same
-  `beat_data[64]` into `tiles[14]`); nothing in the top (+17.3 ps) or
-  inside a tile (+12.8 ps) misses; hold met in both modes at SS and FF
-  (+9.2 ps at FF); shift setup met (run 30). Since 880ca71 a failing path
-  that leaves its tile and comes back counts as crossing the boundary
-  (side run 29-f1).
+- Top setup after routing: -88.6 ps at SS (53 of 19,899 endpoints,
+  1.186 ns in all) after two ECO rounds (run 31). The misses are the
+  return crossbar, from a tile's `result_*` ports through the crossbar
+  near the middle of the spine into the east tiles' `return_residual`
+  ports: a tile port drives up to 32 fF at 158 ps, three buffers carry it
+  to a fanout of 15 crossbar gates, and the crossbar's output gates drive
+  the long wires east. The global routes read -28.9 ps and the routed top
+  -119.3 ps before the ECO. The first round left -52.8 ps; the second
+  round's setup repair cut the failing endpoints from 350 to 61 but took
+  the worst from -68.4 to -137.0 ps on the estimate, and it read -88.6 ps
+  once routed. Run 30, on the RTL before three beat places, left
+  -38.5 ps at 7 endpoints, and side run 30-e2 met setup there with two
+  more rounds (`runs/30-side.rst`).
+- Top output setup: `bs_ready` -13.3 ps at SS (run 31), a path from the
+  core reset synchronizer; its budget counts from a port register whose
+  clock the port skew below moves.
+- Top hold: -7.2 ps at FF in both modes (191 endpoints, all from the
+  `par_data`, `bs_data` and `bs_substream` inputs into their first
+  registers), +24.1 ps at SS (run 31); the worst capture register, behind
+  the parameters' clock gate, is clocked 67 ps after the register that
+  the input budgets count from. The ECO stage, with both corners in one
+  session, read +6.8 ps on the same layout; the cause of the difference
+  is not found yet. Run 30 met hold at every corner.
+- Top slew: 3 register-file input pins 0.5 to 1.0 ps over their 320 ps
+  limit at FF (run 31), on nets that the second ECO round sized on the
+  placement estimate.
+- Top port skew: 68.6 ps at SS, 61.2 ps at TT and 56.4 ps at FF against
+  55.6 ps (run 31; 264 of 1,188 port registers over at SS, the latents'
+  head registers at the east end clocked early). Run 30, with the same
+  tree settings on the 657.72 um die, read 40.4 ps; the cause in run
+  31's tree is not found yet.
+- Flat timing across both levels: func setup -85.0 ps at SS (51
+  endpoints: 44 across the tile boundary, the return crossbar, and 7 in
+  the top at up to -27.2 ps; none inside a tile, +0.8 ps); hold -7.1 ps
+  at FF in both modes (4 endpoints across the boundary, from `releaser`
+  and `registers` into `tiles[5]` to `tiles[7]`, where the top's
+  sign-off reads +6.8 ps through the tile's view); shift setup met (run
+  31). Since 880ca71 a failing path that leaves its tile and comes back
+  counts as crossing the boundary (side run 29-f1).
 - Own check `scan-shift-test`, case `cut`: it feeds the shift input of
   the middle flop of the tile's chain 0 from that flop's D net, so
   whether it cuts the chain depends on the chain order. On run 31's tile
