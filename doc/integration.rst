@@ -409,8 +409,8 @@ the sign-off pending list.
      - figure
      - run
    * - top setup
-     - -88.6 ps at SS (53 endpoints, the return crossbar into the east
-       tiles), +153.7 ps at TT, +225.8 ps at FF; ``bs_ready`` -13.3 ps at
+     - -88.6 ps at SS (53 endpoints, 36 of them on the return crossbar
+       into the east tiles), +153.7 ps at TT, +225.8 ps at FF; ``bs_ready`` -13.3 ps at
        SS
      - run 31
    * - top hold

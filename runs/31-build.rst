@@ -179,7 +179,9 @@ electrical and clocks, every failing item under its own row in
 221,000) and levels (the tile's OPEN).
 
 - ``slack``: setup -88.6 ps at SS, 53 of 19,899 endpoints, 1.186 ns in
-  all, the worst ``tiles[0]`` ``result_position[2]`` into ``tiles[14]``
+  all (36 on the return crossbar into ``tiles[10]`` and ``tiles[12]`` to
+  ``tiles[15]``, 11 on the beat broadcast into ``tiles[14]``, 6 on
+  ``registers/gain_value``), the worst ``tiles[0]`` ``result_position[2]`` into ``tiles[14]``
   ``return_residual[6]``; +153.7 ps at TT and +225.8 ps at FF. Output
   setup: ``bs_ready`` -13.3 ps at SS, from
   ``resets/core_sync/second_stage``. Hold -7.2 ps at FF in both modes,

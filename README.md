@@ -20,8 +20,8 @@ reset. Run 31 builds both levels on that RTL from an empty build folder.
 Its tile gives SIGNOFF OPEN: every check passes but the die-area goal,
 which was derived for the tile with two beat places and stands open in
 `signoff/pending` (`runs/31-build.rst`). The top of run 31, after its
-two ECO rounds, gives SIGNOFF FAIL: setup -88.6 ps at SS at 53 endpoints
-on the return crossbar, hold -7.2 ps at FF on 191 input paths, `bs_ready`
+two ECO rounds, gives SIGNOFF FAIL: setup -88.6 ps at SS at 53 endpoints,
+the worst on the return crossbar, hold -7.2 ps at FF on 191 input paths, `bs_ready`
 13.3 ps late at SS, three pins up to 1.0 ps over their slew limit, and a
 port skew of 68.6 ps at SS against 55.6 ps; flat timing reads setup
 -85.0 ps at SS and hold -7.1 ps at FF. Run 30, on the RTL before the
@@ -131,7 +131,7 @@ three beat places and the bridge's change.
 | tile die area | at most 9,750 um2 | 9,970.1 um2, 70.74 x 140.94 um (not met; run 31). The limit was derived for the tile with two beat places a substream; with three, the same derivation gives this die | `signoff run`, goals |
 | SLVT share | at most 35% a level | tile 17.7%, top 15.3% of its own 48,908 cells, whole design 17.6% (met; run 31) | `scripts/check_targets.tcl` |
 | outline | 2:1, plain channels at most 12 um, die at most 221,000 um2 | run 31's floorplan: 675.00 x 337.50 um (2.000, 227,812.5 um2, over the limit, which was derived for the tile with two beat places; derived again for three, at most 676.08 x 338.04 um), spine 53.46 um, channels 11.92 um, end strips 11.74 and 11.77 um; release 1.0: 657.72 x 328.86 um (met; run 28) | `scripts/check_targets.tcl` on the routed top (run 28) |
-| top setup and hold after routing, SS and FF | 0 | after two ECO rounds: setup -88.6 ps at SS (53 endpoints, the return crossbar into `tiles[12]` to `tiles[15]`), `bs_ready` -13.3 ps at SS; hold -7.2 ps at FF (191 input paths), +24.1 ps at SS (not met; run 31). Run 30, on the RTL before three beat places: setup -38.5 ps at SS (7 endpoints), hold met. Release 1.0: setup -107.1 ps at SS (202 endpoints), hold -5.2 ps at FF (run 28) | `runs/31-build.rst`, `runs/30-top.rst`, `runs/28-release.rst` |
+| top setup and hold after routing, SS and FF | 0 | after two ECO rounds: setup -88.6 ps at SS (53 endpoints: 36 on the return crossbar into `tiles[10]` and `tiles[12]` to `tiles[15]`, 11 on the beat broadcast into `tiles[14]`, 6 on the top's gain registers), `bs_ready` -13.3 ps at SS; hold -7.2 ps at FF (191 input paths), +24.1 ps at SS (not met; run 31). Run 30, on the RTL before three beat places: setup -38.5 ps at SS (7 endpoints), hold met. Release 1.0: setup -107.1 ps at SS (202 endpoints), hold -5.2 ps at FF (run 28) | `runs/31-build.rst`, `runs/30-top.rst`, `runs/28-release.rst` |
 | top slew, clock-pin slew, port skew | Liberty's limit, 60 ps, 55.6 ps | 3 register-file pins over at FF, by 0.5 to 1.0 ps (321.0 ps against 320); clock pins 42.8 ps at TT; port skew 68.6 ps at SS, 61.2 at TT, 56.4 at FF (not met; run 31). Run 30: no pin over, port skew 40.4 ps at SS (met) | `runs/31-build.rst` |
 | top DRC, LVS, routing | clean | 0 router violations after the ECO stage; LVS and routing clean; DRC clean on the deck's 463 of 2,312 windows, 507,490 markers in 18 stock rules aside (run 31) | `runs/31-build.rst` |
 | top equivalence, gate simulation, structure, grid | clean | pass (run 31); the grid and IR checks passed every item | `runs/31-build.rst` |
@@ -197,12 +197,14 @@ Each stands in `signoff/pending` too.
   derivation gives a tile of 70.74 x 140.94 um and a top of at most
   676.08 x 338.04 um (228,539 um2).
 - Top setup after routing: -88.6 ps at SS (53 of 19,899 endpoints,
-  1.186 ns in all) after two ECO rounds (run 31). The misses are the
-  return crossbar, from a tile's `result_*` ports through the crossbar
-  near the middle of the spine into the east tiles' `return_residual`
-  ports: a tile port drives up to 32 fF at 158 ps, three buffers carry it
-  to a fanout of 15 crossbar gates, and the crossbar's output gates drive
-  the long wires east. The global routes read -28.9 ps and the routed top
+  1.186 ns in all) after two ECO rounds (run 31). Of the 53, 11 are the
+  beat broadcast into `tiles[14]` and 6 the top's gain registers; the
+  other 36, the worst among them, are the return crossbar, from a tile's
+  `result_*` ports through the crossbar near the middle of the spine
+  into the east tiles' `return_residual` ports. On the routed top before
+  the ECO, the worst such tile port drove 32 fF at 158 ps, three
+  buffers carried it to a fanout of 15 crossbar gates, and the
+  crossbar's output gates drove the long wires east. The global routes read -28.9 ps and the routed top
   -119.3 ps before the ECO. The first round left -52.8 ps; the second
   round's setup repair cut the failing endpoints from 350 to 61 but took
   the worst from -68.4 to -137.0 ps on the estimate, and it read -88.6 ps
@@ -228,7 +230,8 @@ Each stands in `signoff/pending` too.
   tree settings on the 657.72 um die, read 40.4 ps; the cause in run
   31's tree is not found yet.
 - Flat timing across both levels: func setup -85.0 ps at SS (51
-  endpoints: 44 across the tile boundary, the return crossbar, and 7 in
+  endpoints: 44 across the tile boundary, the worst on the return
+  crossbar, and 7 in
   the top at up to -27.2 ps; none inside a tile, +0.8 ps); hold -7.1 ps
   at FF in both modes (4 endpoints across the boundary, from `releaser`
   and `registers` into `tiles[5]` to `tiles[7]`, where the top's
