@@ -176,7 +176,11 @@ Top sign-off (``signoff run signoff/ymir_led.toml -j 12 --record``,
 23:47 to 00:53): **SIGNOFF FAIL**, 24 checks passed; failed: slack,
 electrical and clocks, every failing item under its own row in
 ``signoff/pending``; open: goals (the die area, 227,812.5 um2 against
-221,000) and levels (the tile's OPEN).
+221,000) and levels (the tile's OPEN). The pending rows of these items were
+written after this run, which still read run 30's single setup row. An
+``--only lock,slack,clocks,electrical`` run on the same layout with the
+new rows (01:30 to 01:40) read each failing item under its row, and those
+three checks OPEN, with no row left under which nothing fails.
 
 - ``slack``: setup -88.6 ps at SS, 53 of 19,899 endpoints, 1.186 ns in
   all (36 on the return crossbar into ``tiles[10]`` and ``tiles[12]`` to
