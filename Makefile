@@ -8,7 +8,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD := build
 
-.PHONY: help cases check-model bench ci ci-function ci-flow ci-top-synth ci-tile-views view-tables-test ci-top-floorplan ci-top-check signoff xcheck
+.PHONY: help cases check-model bench ci ci-function ci-flow ci-top-synth ci-tile-views view-tables-test skew-plan-test ci-top-floorplan ci-top-check signoff xcheck
 
 help:
 	@echo "make ci        checks that CI runs on every landing"
@@ -67,7 +67,8 @@ ci-flow:
 	echo "ci-flow: top floorplan check" && $(MAKE) --no-print-directory ci-top-check && \
 	echo "ci-flow: views check on an empty view" && $(MAKE) --no-print-directory views-test && \
 	echo "ci-flow: tile view tables on a broken view" && $(MAKE) --no-print-directory view-tables-test && \
-	echo "ci-flow: 10 passed, 0 failed"; } > $(BUILD)/ci/flow.log 2>&1 || \
+	echo "ci-flow: skew plan on a small case and on broken measures" && $(MAKE) --no-print-directory skew-plan-test && \
+	echo "ci-flow: 11 passed, 0 failed"; } > $(BUILD)/ci/flow.log 2>&1 || \
 	{ echo "ci-flow: failed"; tail -30 $(BUILD)/ci/flow.log; exit 1; }
 
 # The tile's timing views join views written at several input transitions
@@ -88,6 +89,22 @@ view-tables-test:
 	@grep -q "FAIL, .*broken_at_100.lib holds 1 constraints" $(BUILD)/view_tables/broken.log || \
 		{ cat $(BUILD)/view_tables/broken.log; echo "view-tables-test: FAIL, the join stopped for another reason"; exit 1; }
 	@echo "view-tables-test: the case joins, and the broken view stops the join"
+
+# The skew round's planner (flow/ymir_led/skew_plan.py): a small case of two
+# branches must plan two buffers for the late one, and measures without
+# every option must stop the plan
+SKEW_PLAN_CASE := tests/cases/skew_plan
+skew-plan-test:
+	@mkdir -p $(BUILD)/skew_plan
+	@$(PYTHON) flow/ymir_led/skew_plan.py $(SKEW_PLAN_CASE)/good.txt > $(BUILD)/skew_plan/good.log 2>&1 || \
+		{ cat $(BUILD)/skew_plan/good.log; echo "skew-plan-test: FAIL, the case gave no plan"; exit 1; }
+	@grep -qx "COUNT B 2" $(BUILD)/skew_plan/good.log && grep -q "^PLAN 8.7 -30.0 2$$" $(BUILD)/skew_plan/good.log || \
+		{ cat $(BUILD)/skew_plan/good.log; echo "skew-plan-test: FAIL, the case gave another plan"; exit 1; }
+	@if $(PYTHON) flow/ymir_led/skew_plan.py $(SKEW_PLAN_CASE)/no_goal.txt > $(BUILD)/skew_plan/no_goal.log 2>&1; then \
+		echo "skew-plan-test: FAIL, measures without the goal gave a plan"; exit 1; fi
+	@grep -q "no OPTION goal" $(BUILD)/skew_plan/no_goal.log || \
+		{ cat $(BUILD)/skew_plan/no_goal.log; echo "skew-plan-test: FAIL, the plan stopped for another reason"; exit 1; }
+	@echo "skew-plan-test: the case plans two buffers, and measures without the goal stop the plan"
 
 # Synthesize the top with the tile as a black box from its RTL, so that the
 # top's constraints can be judged before the tile's views exist

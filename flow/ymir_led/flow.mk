@@ -165,12 +165,52 @@ top_print = $$($(TOP_FINAL_ORFS) print-$(1) | sed -n "s/^$(1): //p")
 # round is kept while the stage's inputs stay the same, so that a stopped
 # stage goes on from the next round.
 TOP_ECO_ROUNDS := 2
+# The skew round after the repair rounds (skew.tcl, skew_plan.py): delay
+# buffers at the heads of the early clock branches of the routed top. One
+# buffer of the trunk's kind takes 25.1 ps at SS and 15.4 to 15.9 ps at FF
+# inside a lead chain of run 31's routed top, but put in front of a tile it
+# added 22 ps at SS (three in front of tiles[14] moved its worst path by
+# 65.9 ps, with the new nets estimated), since the branch's old driver then
+# drives a lighter load. Hold slack between branches at
+# FF may fall to the floor, no lower; the port registers stay within the
+# spread of each other at each corner, against the 55.6 ps that sign-off
+# allows each of them from the mean.
+TOP_ECO_SKEW_INPUTS = $(TOP_FLOW)/skew.tcl $(TOP_FLOW)/skew_plan.py
+TOP_ECO_SKEW_STEP_SLOW := 22
+TOP_ECO_SKEW_STEP_FAST := 14
+# The slack past which the plan adds no buffer
+TOP_ECO_SKEW_GOAL := 8
+# Delay buffers for the inputs' hold, what one takes at FF at least, and
+# the hold slack at FF below which an input gets them. On run 31's routed
+# top 137 inputs missed hold at FF (-7.2 ps at worst) and 313 were below 5 ps.
+TOP_ECO_SKEW_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+TOP_ECO_SKEW_HOLD_STEP := 9
+TOP_ECO_SKEW_INPUT_HOLD_FLOOR := 4
+TOP_ECO_SKEW_HOLD_FLOOR := 10
+TOP_ECO_SKEW_SPREAD := 90
+TOP_ECO_SKEW_MOST := 6
+# Drivers of pins within this many ps of the 320 ps slew limit take the
+# fastest threshold voltage (skew.tcl)
+TOP_ECO_SKEW_SLEW_ROOM := 10
+TOP_ECO_SKEW_DRY_RUN := 0
+# Rounds of threshold-voltage swaps on the routed result (skew.tcl, touch)
+TOP_ECO_SKEW_TOUCH_ROUNDS := 3
+# Passes of the skew round, each on the last one's routed result, so that
+# a pass plans again with the delays that the buffers took once routed
+TOP_ECO_SKEW_PASSES := 1
+# The skew round reads the kit's sequential views with the condition taken
+# off the clock gates' clock arcs, as sign-off reads them (build/ymir_led/
+# skew_libs, written by the stage), so that it times the registers behind a
+# gate whose enable is held as sign-off does.
+# Each corner's measures in a session of its own, side by side
+TOP_SKEW_MEASURE_CORES := 6
 
 .PHONY: top-eco
 
 top-eco: top-final
 	@hash=$$( { cat $(TOP_WORK)/stamps/final.sha $(TOP_ECO_INPUTS); echo '$(TOP_ECO_ROUNDS) $(TOP_ECO_ROUTE_ROUNDS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_TILE_SETUP_UNCERTAINTY) $(TOP_ECO_NEIGHBOUR_UM) $(TOP_ECO_REROUTE_ALL) $(TOP_ROUTE_CORES)'; } | sha256sum | cut -c1-64 ); \
-	if [ -f $(TOP_WORK)/eco.odb ] && [ "$$hash" = "$$(cat $(TOP_WORK)/stamps/eco.sha 2>/dev/null)" ]; then \
+	skew_hash=$$( { echo "$$hash"; cat $(TOP_ECO_SKEW_INPUTS); echo '$(TOP_ECO_SKEW_STEP_SLOW) $(TOP_ECO_SKEW_STEP_FAST) $(TOP_ECO_SKEW_HOLD_FLOOR) $(TOP_ECO_SKEW_SPREAD) $(TOP_ECO_SKEW_MOST) $(TOP_ECO_SKEW_GOAL) $(TOP_ECO_SKEW_HOLD_BUFFER) $(TOP_ECO_SKEW_HOLD_STEP) $(TOP_ECO_SKEW_INPUT_HOLD_FLOOR) $(TOP_ECO_SKEW_SLEW_ROOM) $(TOP_ECO_SKEW_TOUCH_ROUNDS) $(TOP_ECO_SKEW_DRY_RUN)'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(TOP_WORK)/eco.odb ] && [ "$$skew_hash $(TOP_ECO_SKEW_PASSES)" = "$$(cat $(TOP_WORK)/stamps/eco.sha 2>/dev/null)" ]; then \
 		echo "top-eco: inputs unchanged, keeping eco.odb"; \
 	else \
 		echo "top-eco: repairing the routed top in $(TOP_ECO_ROUNDS) rounds"; \
@@ -206,10 +246,65 @@ top-eco: top-final
 			echo "$$hash $$round" > $(TOP_WORK)/stamps/eco_$$round.sha; \
 			input=$$output; \
 		done; \
+		export YMIR_TRUNK_BUFFER=$(call top_print,YMIR_TRUNK_BUFFER) \
+			ECO_SKEW_STEP_SLOW=$(TOP_ECO_SKEW_STEP_SLOW) ECO_SKEW_STEP_FAST=$(TOP_ECO_SKEW_STEP_FAST) \
+			ECO_SKEW_HOLD_FLOOR=$(TOP_ECO_SKEW_HOLD_FLOOR) ECO_SKEW_SPREAD=$(TOP_ECO_SKEW_SPREAD) \
+			ECO_SKEW_MOST=$(TOP_ECO_SKEW_MOST) ECO_SKEW_GOAL=$(TOP_ECO_SKEW_GOAL) \
+			ECO_SKEW_HOLD_BUFFER=$(TOP_ECO_SKEW_HOLD_BUFFER) ECO_SKEW_HOLD_STEP=$(TOP_ECO_SKEW_HOLD_STEP) ECO_SKEW_INPUT_HOLD_FLOOR=$(TOP_ECO_SKEW_INPUT_HOLD_FLOOR) \
+			ECO_SKEW_SLEW_ROOM=$(TOP_ECO_SKEW_SLEW_ROOM) ECO_SKEW_DRY_RUN=$(TOP_ECO_SKEW_DRY_RUN); \
+		mkdir -p $(TOP_WORK)/skew_libs; \
+		for corner in SLOW FAST; do \
+			eval libs=\"\$$TOP_$${corner}_LIBS\"; copies=""; \
+			for lib in $$libs; do \
+				case $$lib in \
+				*_SEQ_*) copy=$(TOP_WORK)/skew_libs/$$(basename $$lib .gz); \
+					zcat -f $$lib | sed 's/when : "(ENA) + (!ENA \* SE)";//' > $$copy; \
+					copies="$$copies $$copy";; \
+				*) copies="$$copies $$lib";; \
+				esac; \
+			done; \
+			export TOP_$${corner}_LIBS="$$copies"; \
+		done; \
+		grep -q 'when : "(ENA)' $(TOP_WORK)/skew_libs/*.lib && \
+			{ echo "top-eco: the clock gates' arcs keep their condition"; exit 1; }; \
+		for pass in $$(seq 1 $(TOP_ECO_SKEW_PASSES)); do \
+		if [ $$pass = 1 ]; then output=$(TOP_WORK)/eco_skew; stamp="$$skew_hash"; \
+		else output=$(TOP_WORK)/eco_skew_$$pass; stamp="$$skew_hash $$pass"; fi; \
+		name=$$(basename $$output); \
+		if [ -s $$output.odb ] && [ -s $$output.spef ] && \
+			[ "$$stamp" = "$$(cat $(TOP_WORK)/stamps/$$name.sha 2>/dev/null)" ]; then \
+			echo "top-eco: skew round $$pass inputs unchanged, keeping $$name.odb"; \
+		else \
+			rm -f $(TOP_WORK)/stamps/$$name.sha; \
+			echo "top-eco: skew round $$pass from $$(basename $$input).odb"; \
+			export ECO_INPUT=$$input.odb ECO_SPEF=$$input.spef ECO_OUTPUT=$$output.odb; \
+			pids=""; \
+			for phase in slow fast; do \
+				ECO_SKEW_PHASE=$$phase openroad -no_init -threads $(TOP_SKEW_MEASURE_CORES) -exit $(TOP_FLOW)/skew.tcl \
+					> $${output}_$$phase.log 2>&1 & \
+				pids="$$pids $$!"; \
+			done; \
+			measured=1; for pid in $$pids; do wait $$pid || measured=0; done; \
+			[ $$measured = 1 ] && grep "FLW-09[67]" $${output}_slow.log $${output}_fast.log || \
+			{ tail -5 $${output}_slow.log $${output}_fast.log; echo "top-eco: FAILED, see build/ymir_led/$${name}_slow.log and $${name}_fast.log"; exit 1; }; \
+			ECO_SKEW_PHASE=apply openroad -no_init -threads $(TOP_ROUTE_CORES) -exit $(TOP_FLOW)/skew.tcl \
+				> $$output.log 2>&1 && \
+			grep "FLW-09[67]" $$output.log || \
+			{ tail -20 $$output.log; echo "top-eco: FAILED, see build/ymir_led/$$name.log"; exit 1; }; \
+			if [ "$(TOP_ECO_SKEW_DRY_RUN)" != 0 ]; then echo "top-eco: skew round dry run ended"; exit 0; fi; \
+			ECO_SKEW_PHASE=touch ECO_SKEW_TOUCH_ROUNDS=$(TOP_ECO_SKEW_TOUCH_ROUNDS) \
+				openroad -no_init -threads $(TOP_ROUTE_CORES) -exit $(TOP_FLOW)/skew.tcl \
+				> $${output}_touch.log 2>&1 && \
+			grep "FLW-09[6-8]" $${output}_touch.log || \
+			{ tail -20 $${output}_touch.log; echo "top-eco: FAILED, see build/ymir_led/$${name}_touch.log"; exit 1; }; \
+			echo "$$stamp" > $(TOP_WORK)/stamps/$$name.sha; \
+		fi; \
+		input=$$output; \
+		done; \
 		cp $$input.odb $(TOP_RESULTS)/6_1_fill.odb && \
 		$(TOP_FINAL_ORFS) do-6_report do-gds > $(TOP_WORK)/eco_finish.log 2>&1 && \
 		cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/eco.odb && \
-		echo "$$hash" > $(TOP_WORK)/stamps/eco.sha && \
+		echo "$$skew_hash $(TOP_ECO_SKEW_PASSES)" > $(TOP_WORK)/stamps/eco.sha && \
 		echo "top-eco: done in $$(( $$(date +%s) - start )) s" || \
 		{ tail -20 $(TOP_WORK)/eco_finish.log; echo "top-eco: FAILED, see build/ymir_led/eco_finish.log"; exit 1; }; \
 	fi
