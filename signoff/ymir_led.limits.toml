@@ -84,8 +84,8 @@ max = 16
 figure = "bench_peak_vectors_per_kcycle"
 min = 1000
 
-# outline at RTL freeze: 2:1, two rows of eight tiles each at 60%
-# utilization, every channel at its 12 um maximum
+# outline: 2:1, two rows of eight tiles each at 60% utilization, every
+# channel at its 12 um maximum (676.08 x 338.04 um)
 [[goal]]
 figure = "die_area_um2"
-max = 221000
+max = 228542.1

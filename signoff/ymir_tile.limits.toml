@@ -26,7 +26,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
 
-# outline at RTL freeze: the routed tile's cells and taps at 60% utilization
+# outline: the routed tile's cells and taps at 60% utilization, with three
+# beat places a substream (70.74 x 140.94 um)
 [[goal]]
 figure = "die_area_um2"
-max = 9750
+max = 9970.1
