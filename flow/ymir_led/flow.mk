@@ -198,6 +198,9 @@ TOP_ECO_SKEW_TOUCH_ROUNDS := 3
 # Passes of the skew round, each on the last one's routed result, so that
 # a pass plans again with the delays that the buffers took once routed
 TOP_ECO_SKEW_PASSES := 1
+# Rounds of the trim after the passes (skew_trim.tcl): a skew buffer of a
+# branch that still misses setup takes the regular threshold voltage
+TOP_ECO_SKEW_TRIM_ROUNDS := 4
 # The skew round reads the kit's sequential views with the condition taken
 # off the clock gates' clock arcs, as sign-off reads them (build/ymir_led/
 # skew_libs, written by the stage), so that it times the registers behind a
@@ -210,7 +213,8 @@ TOP_SKEW_MEASURE_CORES := 6
 top-eco: top-final
 	@hash=$$( { cat $(TOP_WORK)/stamps/final.sha $(TOP_ECO_INPUTS); echo '$(TOP_ECO_ROUNDS) $(TOP_ECO_ROUTE_ROUNDS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_TILE_SETUP_UNCERTAINTY) $(TOP_ECO_NEIGHBOUR_UM) $(TOP_ECO_REROUTE_ALL) $(TOP_ROUTE_CORES)'; } | sha256sum | cut -c1-64 ); \
 	skew_hash=$$( { echo "$$hash"; cat $(TOP_ECO_SKEW_INPUTS); echo '$(TOP_ECO_SKEW_STEP_SLOW) $(TOP_ECO_SKEW_STEP_FAST) $(TOP_ECO_SKEW_HOLD_FLOOR) $(TOP_ECO_SKEW_SPREAD) $(TOP_ECO_SKEW_MOST) $(TOP_ECO_SKEW_GOAL) $(TOP_ECO_SKEW_HOLD_BUFFER) $(TOP_ECO_SKEW_HOLD_STEP) $(TOP_ECO_SKEW_INPUT_HOLD_FLOOR) $(TOP_ECO_SKEW_SLEW_ROOM) $(TOP_ECO_SKEW_TOUCH_ROUNDS) $(TOP_ECO_SKEW_DRY_RUN)'; } | sha256sum | cut -c1-64 ); \
-	if [ -f $(TOP_WORK)/eco.odb ] && [ "$$skew_hash $(TOP_ECO_SKEW_PASSES)" = "$$(cat $(TOP_WORK)/stamps/eco.sha 2>/dev/null)" ]; then \
+	trim_hash=$$( { echo "$$skew_hash $(TOP_ECO_SKEW_PASSES)"; cat $(TOP_FLOW)/skew_trim.tcl; echo '$(TOP_ECO_SKEW_TRIM_ROUNDS)'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(TOP_WORK)/eco.odb ] && [ "$$trim_hash" = "$$(cat $(TOP_WORK)/stamps/eco.sha 2>/dev/null)" ]; then \
 		echo "top-eco: inputs unchanged, keeping eco.odb"; \
 	else \
 		echo "top-eco: repairing the routed top in $(TOP_ECO_ROUNDS) rounds"; \
@@ -301,10 +305,25 @@ top-eco: top-final
 		fi; \
 		input=$$output; \
 		done; \
+		output=$(TOP_WORK)/eco_trim; \
+		if [ -s $$output.odb ] && [ "$$trim_hash" = "$$(cat $(TOP_WORK)/stamps/eco_trim.sha 2>/dev/null)" ]; then \
+			echo "top-eco: skew trim inputs unchanged, keeping eco_trim.odb"; \
+		else \
+			rm -f $(TOP_WORK)/stamps/eco_trim.sha; \
+			echo "top-eco: skew trim from $$(basename $$input).odb"; \
+			ECO_INPUT=$$input.odb ECO_SPEF=$$input.spef ECO_OUTPUT=$$output.odb \
+				ECO_SKEW_TRIM_ROUNDS=$(TOP_ECO_SKEW_TRIM_ROUNDS) \
+				openroad -no_init -threads $(TOP_ROUTE_CORES) -exit $(TOP_FLOW)/skew_trim.tcl \
+				> $$output.log 2>&1 && \
+			grep "FLW-099" $$output.log || \
+			{ tail -20 $$output.log; echo "top-eco: FAILED, see build/ymir_led/eco_trim.log"; exit 1; }; \
+			echo "$$trim_hash" > $(TOP_WORK)/stamps/eco_trim.sha; \
+		fi; \
+		input=$$output; \
 		cp $$input.odb $(TOP_RESULTS)/6_1_fill.odb && \
 		$(TOP_FINAL_ORFS) do-6_report do-gds > $(TOP_WORK)/eco_finish.log 2>&1 && \
 		cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/eco.odb && \
-		echo "$$skew_hash $(TOP_ECO_SKEW_PASSES)" > $(TOP_WORK)/stamps/eco.sha && \
+		echo "$$trim_hash" > $(TOP_WORK)/stamps/eco.sha && \
 		echo "top-eco: done in $$(( $$(date +%s) - start )) s" || \
 		{ tail -20 $(TOP_WORK)/eco_finish.log; echo "top-eco: FAILED, see build/ymir_led/eco_finish.log"; exit 1; }; \
 	fi
