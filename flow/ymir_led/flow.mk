@@ -201,6 +201,12 @@ TOP_ECO_SKEW_PASSES := 1
 # Rounds of the trim after the passes (skew_trim.tcl): a skew buffer of a
 # branch that still misses setup takes the regular threshold voltage
 TOP_ECO_SKEW_TRIM_ROUNDS := 4
+# Then clock cells of early port registers take the regular threshold
+# voltage, at most this many, until every port register is within the
+# limit (sign-off's 5% of the period) less the room of the mean at SS
+TOP_ECO_SKEW_PORT_LIMIT := 55.55
+TOP_ECO_SKEW_PORT_ROOM := 4
+TOP_ECO_SKEW_PORT_SWAPS := 40
 # The skew round reads the kit's sequential views with the condition taken
 # off the clock gates' clock arcs, as sign-off reads them (build/ymir_led/
 # skew_libs, written by the stage), so that it times the registers behind a
@@ -213,7 +219,7 @@ TOP_SKEW_MEASURE_CORES := 6
 top-eco: top-final
 	@hash=$$( { cat $(TOP_WORK)/stamps/final.sha $(TOP_ECO_INPUTS); echo '$(TOP_ECO_ROUNDS) $(TOP_ECO_ROUTE_ROUNDS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_TILE_SETUP_UNCERTAINTY) $(TOP_ECO_NEIGHBOUR_UM) $(TOP_ECO_REROUTE_ALL) $(TOP_ROUTE_CORES)'; } | sha256sum | cut -c1-64 ); \
 	skew_hash=$$( { echo "$$hash"; cat $(TOP_ECO_SKEW_INPUTS); echo '$(TOP_ECO_SKEW_STEP_SLOW) $(TOP_ECO_SKEW_STEP_FAST) $(TOP_ECO_SKEW_HOLD_FLOOR) $(TOP_ECO_SKEW_SPREAD) $(TOP_ECO_SKEW_MOST) $(TOP_ECO_SKEW_GOAL) $(TOP_ECO_SKEW_HOLD_BUFFER) $(TOP_ECO_SKEW_HOLD_STEP) $(TOP_ECO_SKEW_INPUT_HOLD_FLOOR) $(TOP_ECO_SKEW_SLEW_ROOM) $(TOP_ECO_SKEW_TOUCH_ROUNDS) $(TOP_ECO_SKEW_DRY_RUN)'; } | sha256sum | cut -c1-64 ); \
-	trim_hash=$$( { echo "$$skew_hash $(TOP_ECO_SKEW_PASSES)"; cat $(TOP_FLOW)/skew_trim.tcl; echo '$(TOP_ECO_SKEW_TRIM_ROUNDS)'; } | sha256sum | cut -c1-64 ); \
+	trim_hash=$$( { echo "$$skew_hash $(TOP_ECO_SKEW_PASSES)"; cat $(TOP_FLOW)/skew_trim.tcl; echo '$(TOP_ECO_SKEW_TRIM_ROUNDS) $(TOP_ECO_SKEW_PORT_LIMIT) $(TOP_ECO_SKEW_PORT_ROOM) $(TOP_ECO_SKEW_PORT_SWAPS)'; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(TOP_WORK)/eco.odb ] && [ "$$trim_hash" = "$$(cat $(TOP_WORK)/stamps/eco.sha 2>/dev/null)" ]; then \
 		echo "top-eco: inputs unchanged, keeping eco.odb"; \
 	else \
@@ -312,7 +318,8 @@ top-eco: top-final
 			rm -f $(TOP_WORK)/stamps/eco_trim.sha; \
 			echo "top-eco: skew trim from $$(basename $$input).odb"; \
 			ECO_INPUT=$$input.odb ECO_SPEF=$$input.spef ECO_OUTPUT=$$output.odb \
-				ECO_SKEW_TRIM_ROUNDS=$(TOP_ECO_SKEW_TRIM_ROUNDS) \
+				ECO_SKEW_TRIM_ROUNDS=$(TOP_ECO_SKEW_TRIM_ROUNDS) ECO_SKEW_PORT_LIMIT=$(TOP_ECO_SKEW_PORT_LIMIT) \
+				ECO_SKEW_PORT_ROOM=$(TOP_ECO_SKEW_PORT_ROOM) ECO_SKEW_PORT_SWAPS=$(TOP_ECO_SKEW_PORT_SWAPS) \
 				openroad -no_init -threads $(TOP_ROUTE_CORES) -exit $(TOP_FLOW)/skew_trim.tcl \
 				> $$output.log 2>&1 && \
 			grep "FLW-099" $$output.log || \
