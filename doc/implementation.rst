@@ -321,8 +321,8 @@ so that the power grid ends short of the pins.
      - 337.50 um
    * - die width
      - twice the die height
-     - 675.00 um (227,812.5 um2; the goal of 221,000 um2 was derived for
-       the tile with two beat places, see the plan, Floorplan)
+     - 675.00 um (227,812.5 um2, within the goal of 228,542.1 um2, see
+       the plan, Floorplan)
    * - column pitch
      - W + ``YMIR_CHANNEL_UM``, rounded to 0.144 um
      - 82.656 um (channel 11.92 um, ``YMIR_CHANNEL_UM`` 11.9)
@@ -805,6 +805,60 @@ while the stage's own report read +15.4 ps (``runs/27-ends.rst``): the
 report read the estimate from before routing, since extraction keeps its
 result until it is written, and the new routes of every net were not the
 ones that repair had timed.
+
+The skew round follows the repair rounds in ``make top-eco``
+(``flow/ymir_led/skew.tcl`` and ``skew_plan.py``, settings
+``TOP_ECO_SKEW_*`` in ``flow/ymir_led/flow.mk``). The trunk is built so
+that every column sees the same buffers and wire, but the router may not
+keep it so: on run 31's routed top the trunk's two west first-level nets
+went round the register region (35.9 and 32.4 fF against 9.6 and 10.2 fF
+for their east twins), and the west tiles saw the clock 92 to 108 ps after
+the east ones at SS. The round measures the routed top in two sessions of
+one corner each, as sign-off does: the worst setup slack at SS and hold
+slack at FF between clock branches, each branch one tile's clock pin or
+the registers of one leaf net of the tree whose sinks are all registers
+(1,006 on run 31's top); the clock arrival of the port registers in each
+branch; and each input's worst hold slack at FF. The planner gives each
+branch the least number of delay buffers (the trunk's BUFx24) at its head
+for the most setup slack between branches up to ``TOP_ECO_SKEW_GOAL``
+(8 ps), while no hold slack between branches falls below the lesser of its
+own value and ``TOP_ECO_SKEW_HOLD_FLOOR`` (10 ps), the port registers stay
+within ``TOP_ECO_SKEW_SPREAD`` (90 ps) of each other at each corner, and a
+path into a branch that keeps its clock (an output, the pclk domain) loses
+no slack below the goal. Each condition is a difference between two
+branches' counts, so the least counts follow by raising counts along the
+conditions, and the goal by bisection. Each input whose hold slack at FF
+is below ``TOP_ECO_SKEW_INPUT_HOLD_FLOOR`` (4 ps) gets BUFx2 buffers
+between its port and its input buffer, one for each 9 ps it lacks. The
+driver of a pin within 10 ps of the slew limit takes the SL flavour. A
+third session adds the buffers, routes the changed nets and their
+neighbours again as the repair rounds do, and extracts; a fourth swaps the
+cells of the paths that still miss setup at SS to the SL flavour, in up
+to three rounds, as long as the worst hold slack at FF stays above the
+lesser of its value and the floor. ``TOP_ECO_SKEW_PASSES`` (1) runs the
+round again on its own routed result.
+
+A trim follows the passes (``flow/ymir_led/skew_trim.tcl``). Where a path
+still misses setup at SS into a branch that the round delayed, one of that
+branch's skew buffers takes the regular threshold voltage in place of the
+low one, a few ps more; and the clock buffer or gate below the trunk that
+lies on the clock paths of the most port registers earlier than
+``TOP_ECO_SKEW_PORT_LIMIT`` less ``TOP_ECO_SKEW_PORT_ROOM`` (55.55 and
+4 ps) before the mean at SS takes the regular threshold voltage too, one
+at a time. A swap is kept only if it gains (setup slack, or the worst port
+register's distance from the mean) while the worst setup slack at SS and
+the worst hold slack at FF keep their limits. The flavours are drawn
+alike, so the trim changes no wire.
+
+The round reads the parasitics before the constraints, as sign-off does.
+The SDC counts the port budgets from the register nearest the mean clock
+arrival, and read before the parasitics it picks that register from
+unannotated arrivals: the repair rounds (``eco.tcl``) read them in that
+order, and their report of the worst input hold at FF, +6.8 ps on run 31's
+routed top, stood against -7.2 ps at sign-off; the round's fast session,
+in sign-off's order, reads -7.2 ps. The round also reads the kit's
+sequential views with the condition taken off the clock gates' clock
+arcs, as sign-off does.
 
 Detailed routing stops after ten rounds (``DETAILED_ROUTE_END_ITERATION``).
 In run 16 it reached 377 violations after the tenth round and 246 after

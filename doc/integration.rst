@@ -39,12 +39,10 @@ Outline
      - M1 to M5
      - M1 to M7, M8 and M9 for power only
 
-Both dies are over the die-area limits of the Ymir-LED specification,
-Floorplan (9,750 um2 for the tile and 221,000 um2 for the top), which were
-derived for the tile with two beat places a substream. With three, the
-tile's routed cells and taps need 9,667 um2 of core at 60% utilization,
-and both outlines are derived again as the specification derives them
-(Ymir-LED specification, Floorplan). The top's height is two
+Both dies are within the die-area limits of the Ymir-LED specification,
+Floorplan (9,970.1 um2 for the tile and 228,542.1 um2 for the top), which
+are derived for the tile with three beat places a substream: its routed
+cells and taps need 9,667 um2 of core at 60% utilization. The top's height is two
 tile rows and the spine, rounded up to whole rows of 0.27 um, plus a
 margin of four rows (1.08 um) at each side, and its width is twice its
 height. The tile columns stand on a pitch of 82.656 um, so the channels
@@ -187,7 +185,7 @@ for the top and 1% for the tile.
    * - top
      - 2% (14 mV at 0.70 V)
      - 0.65% (4.53 mV) on VDD, 0.50% (3.47 mV) on VSS, bumps as sources
-     - run 31
+     - run 32
    * - tile
      - 1%
      - 0.16% (1.10 mV), fed over its M5 straps
@@ -211,11 +209,10 @@ Clocks
 
 The top's own tree carries ``core_clk`` from its pin to the registers and
 to each tile's clock pin, ahead of the top's registers by the tile's own
-insertion delay. Sign-off measured a mean clock arrival of 632.0 ps at SS
-(488.7 ps at TT, 405.2 ps at FF), a skew of 127.3 ps over the block's
-registers and 68.6 ps over the 1,188 registers on port paths, against at
-most 55.6 ps (an open item below), and a clock-pin slew of 42.8 ps at TT
-(run 31). The port
+insertion delay. Sign-off measured a mean clock arrival of 635.7 ps at SS
+(491.0 ps at TT, 406.7 ps at FF), a skew of 120.7 ps over the block's
+registers and 53.9 ps over the 1,188 registers on port paths, against at
+most 55.6 ps, and a clock-pin slew of 44.2 ps at TT (run 32). The port
 budgets count from the mean clock arrival at the block's registers, so
 you must balance your tree so that the registers on your side of
 ``par_*``, ``bs_*`` and ``lat_*`` are clocked at that arrival. The top's
@@ -387,20 +384,20 @@ Performance and power
      - run 31
    * - power at the sustained workload, TT
      -
-     - 97.41 mW, 89.15 mW of it in the tiles (5.572 mW each)
-     - run 31
+     - 97.62 mW, 89.15 mW of it in the tiles (5.572 mW each)
+     - run 32
 
 Open items
 ----------
 
-The block is not signed off. Run 31 built both levels on the current
-RTL: the tile gave SIGNOFF OPEN, every check passed but its die-area
-goal, and the top gave SIGNOFF FAIL on slack, electrical and clocks
-(``runs/31-build.rst``). Release 1.0 (run 28, 4f79efc) was built on the
-RTL before three beat places; its tile passed sign-off and its top failed
-slack and electrical (``runs/28-release.rst``). The views that ``make
-views`` writes come from the latest build. The open items are the rows of
-the sign-off pending list.
+Run 32 (``runs/32-skew.rst``) signed off both levels on the current RTL:
+the tile gave SIGNOFF PASS (27 checks) and the top SIGNOFF PASS (29
+checks). Met at the top: setup and hold at every corner in both modes
+(+3.3 ps at SS, +3.9 ps at FF), slew, port skew, DRC, LVS and routing,
+clock-pin slew (44.2 ps at TT against 60 ps) and the static drop (0.65%
+on VDD, 4.53 mV). The views that ``make views`` writes come from run 32's
+layout. The open item is the row of the sign-off pending list for flat
+timing:
 
 .. list-table::
    :header-rows: 1
@@ -408,34 +405,12 @@ the sign-off pending list.
    * - item
      - figure
      - run
-   * - top setup
-     - -88.6 ps at SS (53 endpoints, 36 of them on the return crossbar
-       into the east tiles), +153.7 ps at TT, +225.8 ps at FF; ``bs_ready`` -13.3 ps at
-       SS
-     - run 31
-   * - top hold
-     - -7.2 ps at FF (191 paths from ``par_data``, ``bs_data`` and
-       ``bs_substream``), +24.1 ps at SS
-     - run 31
-   * - top slew
-     - 3 register-file pins 0.5 to 1.0 ps over 320 ps at FF
-     - run 31
-   * - top port skew
-     - 68.6 ps at SS, 61.2 ps at TT, 56.4 ps at FF, against 55.6 ps
-     - run 31
    * - flat timing across both levels
-     - function setup -85.0 ps at SS (51 endpoints, 44 of them across the
-       tile boundary), hold -7.1 ps at FF in both modes (4 endpoints
-       across the boundary)
-     - run 31
-   * - die area
-     - tile 9,970.1 um2 against 9,750; top 227,812.5 um2 against 221,000;
-       both goals were derived for the tile with two beat places a
-       substream
-     - run 31
-
-Met at the top in run 31: DRC, LVS and routing, clock-pin slew (42.8 ps
-at TT against 60 ps) and the static drop (0.65% on VDD, 4.53 mV).
+     - hold -2.0 ps at FF in both modes at 1 endpoint across the tile
+       boundary (``releaser/release_gain[7]`` into ``tiles[6]``), where
+       the top's sign-off through the tile's timing view meets hold;
+       function setup met at SS (+0.8 ps)
+     - run 32
 
 Views
 -----

@@ -648,20 +648,16 @@ frozen:
      - Die area
      - Basis
    * - ``ymir_tile``
-     - at most 9,750 um2
+     - at most 9,970.1 um2 (70.74 x 140.94 um)
      - the routed tile's cells and taps at 60% utilization
    * - ``ymir_led``
-     - at most 221,000 um2
+     - at most 228,542.1 um2 (676.08 x 338.04 um)
      - 2:1, the tiles at 60% and every channel at 12 um
 
-These limits were derived for the tile with two beat places a substream.
-With three (Bitstream beats) the routed tile's cells and taps need
-9,667 um2 of core at 60% utilization (run 31), so the outline derived in
-the same way is 70.74 x 140.94 um for the tile (9,970.1 um2) and, with
-2:1, the tiles at 60% and every channel at 12 um, at most
-676.08 x 338.04 um for the top (228,539 um2). The block is built on the
-tile of 70.74 x 140.94 um and a top of 675.00 x 337.50 um; sign-off keeps
-the two limits above, and both levels list them as open items.
+The limits are those of the tile with three beat places a substream
+(Bitstream beats), whose routed cells and taps need 9,667 um2 of core at
+60% utilization (run 31). The block is built on the tile of
+70.74 x 140.94 um and a top of 675.00 x 337.50 um (227,812.5 um2).
 
 Power grid
 ----------

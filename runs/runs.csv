@@ -115,3 +115,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 31,top,eco-2,-88.6,-1186,6.8,,0,,,"second ECO round, 21:30 to 23:47, on the first round's routed database: repair -68.4 to -137.0 ps on the scaled estimate (ratio 1.1752 over 12557 nets), failing endpoints 350 to 61; 371 cells added, 165 changed in footprint, 1032 nets and 2562 neighbours routed again, 48372 ... 0 violations in 19 router rounds; routed -104.6 ps with the tiles' uncertainty, -88.6 ps without (return_residual[6] into tiles[14]); hold +6.8 ps; 3 slew pins 0.5 to 1.0 ps over 320 ps; make top-eco 16443 s"
 31,top,signoff,-88.6,-1186,-7.2,,0,48908,7692.9,"SIGNOFF FAIL, 24 passed; failed: slack (setup at SS, the return crossbar, 53 endpoints; bs_ready -13.3 ps at SS; hold -7.2 ps at FF on 191 input paths), electrical (3 pins up to 1.0 ps over at FF), clocks (port skew 68.6 ps at SS); open: goals (die area), levels; DRC clean on 463 windows (3948 s); IR 0.65%; 97.41 mW; --record"
 31,top,flat,-85.0,-1187.4,-7.1,,,668988,,"make flat after the two ECO rounds: func SS 51 failing (44 across the tile boundary, 7 in the top at up to -27.2 ps, none inside a tile); hold -7.1 ps at FF in both modes at 4 endpoints across the boundary; shift setup met"
+32,top,eco-skew,-3.4,-4,7.1,,0,,,"skew round of 132fd80 on run 31's routed top (eco_2), one pass: measured one corner a session (1006 leaf branches, 16 tiles); plan -5.2 ps with 18 skew buffers, 287 hold buffers at 279 inputs, 1 driver to SL; 597 nets and 723 neighbours routed again, 49135 15243 12453 1981 846 319 218 171 133 70 29 19 19 0 violations (1 h 49 min, 12 threads); routed -21.2 ps at SS, then 50 cells to SL: -3.4 ps at 2 endpoints; hold +7.1 ps in the stage's two corners"
+32,top,eco-trim,3.3,0,7.1,,0,,,"trim of cf72c2d: 2 skew buffers L to R (+3.3 ps at SS), 3 clock buffers of early port registers L to R (port skew at SS 67.5 to 53.9 ps in the stage's session); no wire changed; 308 s with the finishing report"
+32,tile,signoff,0.1,0.0,7.2,,0,38755,5757.0,"run 31's tile under the die-area goal of 9970.1 um2 now locked: SIGNOFF PASS, 27 passed"
+32,top,signoff,3.3,0.0,3.9,,0,49213,7721.7,"SIGNOFF PASS, 29 passed (06:45 to 08:00, -j 9); port skew 53.9 ps at SS; DRC clean on 463 of 2312 windows (4420 s); IR 0.65%; 97.62 mW; mutants 96.7% and 100%"
+32,top,flat,0.8,0.0,-2.0,,,669293,,"make flat on run 32's sign-off netlists and parasitics: func SS met (+0.8 inside a tile, +5.9 across, +23.0 top); hold -2.0 ps at FF in both modes at 1 endpoint across (releaser/release_gain[7] into tiles[6]); shift met"

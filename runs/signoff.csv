@@ -2,19 +2,19 @@ name,figure,value
 ymir_led,bench_latency_cycles,15
 ymir_led,bench_peak_vectors_per_kcycle,1000
 ymir_led,bench_vectors_per_kcycle,967.4
-ymir_led,cell_area_um2,7692.93
+ymir_led,cell_area_um2,7721.73
 ymir_led,core_area_um2,225630
 ymir_led,die_area_um2,227812
 ymir_led,excepted_endpoints,11318
 ymir_led,exceptions,8
-ymir_led,hold_slack_ns,-0.007152
+ymir_led,hold_slack_ns,0.003868
 ymir_led,max_delays_ns,33.333
 ymir_led,period_ns,1.111
-ymir_led,power_mw,97.408
-ymir_led,setup_slack_ns,-0.08857
+ymir_led,power_mw,97.6161
+ymir_led,setup_slack_ns,0.003264
 ymir_led,synth_cells,36589
 ymir_led,timed_endpoints,40476
-ymir_led,wire_length_um,1.08604e+06
+ymir_led,wire_length_um,1.08653e+06
 ymir_tile,bench_latency_cycles,15
 ymir_tile,bench_peak_vectors_per_kcycle,1000
 ymir_tile,bench_vectors_per_kcycle,967.4

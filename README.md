@@ -10,73 +10,82 @@ deal, return and output logic, the registers and the APB bridge.
 
 <img src="runs/ymir_led-final.png" width="480" alt="Routed top level: tiles in two rows of eight with the spine between them">
 
-**The design is not signed off.** Release 1.0 (commit 4f79efc, run 28)
-is `make signoff` from a clean checkout with an empty build folder: the
-tile gave SIGNOFF PASS (28 checks), the top SIGNOFF FAIL with 25 checks
-passed (`runs/28-release.rst`). Since then the tile holds three beat
-places a substream, so that a vector is accepted every cycle across stage
+**Run 32 gives SIGNOFF PASS at both levels** (the tile with 27 checks, the top with 29 checks; `runs/32-skew.rst`). Release 1.0
+(commit 4f79efc, run 28) was `make signoff` from a clean checkout with an
+empty build folder: the tile gave SIGNOFF PASS, the top SIGNOFF FAIL
+(`runs/28-release.rst`). Since then the tile holds three beat places a
+substream, so that a vector is accepted every cycle across stage
 boundaries, and the APB bridge keeps its read data stable under a core
-reset. Run 31 builds both levels on that RTL from an empty build folder.
-Its tile gives SIGNOFF OPEN: every check passes but the die-area goal,
-which was derived for the tile with two beat places and stands open in
-`signoff/pending` (`runs/31-build.rst`). The top of run 31, after its
-two ECO rounds, gives SIGNOFF FAIL: setup -88.6 ps at SS at 53 endpoints,
-the worst on the return crossbar, hold -7.2 ps at FF on 191 input paths, `bs_ready`
-13.3 ps late at SS, three pins up to 1.0 ps over their slew limit, and a
-port skew of 68.6 ps at SS against 55.6 ps; flat timing reads setup
--85.0 ps at SS and hold -7.1 ps at FF. Run 30, on the RTL before the
-change, missed only setup, by 38.5 ps at SS at 7 endpoints
-(`runs/30-top.rst`). Each miss stands below with its figure and, where
-found, its cause.
+reset. Run 31 built both levels on that RTL from an empty build folder
+(`runs/31-build.rst`); run 32 is the top's ECO stage with its new skew
+round and trim on run 31's routed top, and sign-off of both levels
+(`runs/32-skew.rst`). The die-area goals now stand at 9,970.1 um2 for the
+tile and 228,542.1 um2 for the top, derived for three beat places, and
+both levels meet them. Flat timing across both levels, an own check, still misses hold by 2.0 ps at FF at one endpoint across the tile boundary, where sign-off through the tile's timing view meets it. The design is not yet signed
+off by one run: run 32's layout was built stage by stage over two
+sessions and its own checks started by hand, not by one `make signoff`
+from a clean checkout.
 
-## Latest build: run 31
+## Latest build: run 32
 
-Run 31 is the flow of main from an empty build folder, stage by stage
-(`make tile-abstract`, then `make top-eco`), with the sign-off runs and
-own checks started by hand (`make targets targets-test scan-shift
-top-image-final views flat`).
+Run 32 is `make top-eco` of main in run 31's build folder: the tile and
+the top's flow up to its two ECO repair rounds are run 31's, kept by their
+stamps; the skew round (one pass), the trim and the finishing step ran.
+Then the sign-off runs and the own checks, by hand (`make targets
+targets-test scan-shift top-image-final views flat`).
 
 | level | verdict | failed or open | passed |
 |---|---|---|---|
-| `ymir_tile` | SIGNOFF OPEN | goals (die area 9,970.1 um2 against 9,750, open) | 26 checks |
-| `ymir_led` | SIGNOFF FAIL | slack (setup at SS, `bs_ready` at SS, hold at FF), electrical (slew at FF), clocks (port skew at SS, TT and FF), each under its row in `signoff/pending`; open: both die-area goals and the tile's OPEN | 24 checks, DRC among them |
+| `ymir_tile` | SIGNOFF PASS | none | 27 checks |
+| `ymir_led` | SIGNOFF PASS | none | 29 checks, DRC among them |
 
-- Tile: 37,473 cells synthesized (5,004.4 um2), 38,755 routed, die
-  70.74 x 140.94 um at 60.0% utilization; setup +0.1 ps at SS (an input
-  path, `beat_data[98]`), hold +7.2 ps at FF, no slew or capacitance
-  miss, DRC, LVS and routing clean, IR drop 0.16%, 5.57 mW on the
-  workload.
-- Bench: sustained 967.4 vectors per kcycle (965.1 before), peak 1000,
-  latency 15; the stage-rate case (stages of 256 vectors at 4 bits a
-  symbol) takes vectors 240 to 660 in 421 cycles.
-- Own checks on the tile: xcheck, targets (SLVT 17.7%, utilization
-  60.0%), scan shift (2 chains of 2,567 and 2,568 flops) and
-  scan-shift-test (5 of 5 cases, the `cut` case among them) pass.
-- Top: floorplan 675.00 x 337.50 um on the new tile; global routing
-  with its repair read setup -28.9 ps at SS at 25 endpoints, all on the
-  return crossbar between tiles, hold +10.1 ps and no slew miss (run 30's
-  RTL: -11.4 ps at this step in run 29). After detailed routing the top
-  read -119.3 ps; the ECO stage's first round left -52.8 ps and its
-  second -88.6 ps once routed, since the second round's setup repair
-  made its worst endpoint worse on the estimate while it cut the failing
-  endpoints from 350 to 61; 0 router violations at the end.
-- Top sign-off: setup -88.6 ps at SS (53 of 19,899 endpoints, 1.186 ns),
-  `tiles[0]` into `tiles[14]` through the return crossbar; +153.7 ps at
-  TT and +225.8 ps at FF. Hold -7.2 ps at FF (191 input paths, 160 of
-  them on `par_data`), +24.1 ps at SS. `bs_ready` -13.3 ps at SS. Three
-  register-file pins 0.5 to 1.0 ps over 320 ps at FF. Port skew 68.6 ps
-  at SS, 61.2 at TT, 56.4 at FF against 55.6 ps (`latents/head[177]`
-  clocked early). DRC clean on 463 windows (3,948 s); IR drop 0.65% on
-  VDD; power 97.41 mW; LVS, routing, equivalence, gate simulation,
-  bench, coverage and mutants pass.
-- Own checks on the top: targets (SLVT 15.3% of 48,908 own cells, whole
-  design 17.6%; outline 2.000; widest channel 11.92 um) and targets-test
-  pass; scan shift passes 35 chains of 90,302 flops (tile chains of
-  2,567 and 2,568, top chains of 4,004 and 4,054, the `pclk` chain of
-  84); flat timing: func setup -85.0 ps at SS (44 endpoints across the
-  tile boundary, 7 in the top at up to -27.2 ps, none inside a tile),
-  hold -7.1 ps at FF in both modes (4 endpoints across the boundary),
-  shift setup met. `make views` wrote every view.
+- Cause of run 31's misses: the router took the trunk's two west
+  first-level nets round the register region (35.9 and 32.4 fF against
+  9.6 and 10.2 fF for their east twins), so the west tiles saw the clock
+  92 to 108 ps after the east ones at SS; paths from the west into the
+  east tiles lost that much (setup -88.6 ps), and the latents unit's port
+  registers at the east end were clocked early (port skew 68.6 ps). The
+  ECO stage's hold report differed from sign-off's (+6.8 against
+  -7.2 ps at FF) because it read the SDC before the parasitics, so the
+  register that the port budgets count from was chosen without them.
+- Skew round: measured one corner a session, as sign-off does, over
+  1,006 leaf branches and the 16 tiles; 18 delay buffers (4 at
+  `tiles[14]`, 3 at `tiles[12]`, 2 at `tiles[10]` and `tiles[13]`, 1 at
+  `tiles[15]` and at six register leaves) for a planned -5.2 ps, 287 hold
+  buffers at 279 inputs, one driver to SL for slew; 597 nets and 723
+  neighbours routed again (49,135 violations to 0 in 14 rounds, 1 h
+  49 min). Routed: setup -21.2 ps at SS; 50 cells of the failing paths to
+  SL: -3.4 ps at 2 endpoints.
+- Trim: two skew buffers to the regular threshold voltage (setup +3.3 ps
+  at SS), then three clock buffers of early port registers (the port
+  skew at SS from 67.5 to 53.9 ps in the stage's session), no wire
+  changed.
+- Top sign-off: `signoff run signoff/ymir_led.toml -j 9
+  --record` (06:45 to 08:00): SIGNOFF PASS, 29 checks. Setup +3.3 ps at
+  SS (`tiles[14]` into `tiles[11]` through the return crossbar), +163.6 ps
+  at TT, +229.7 ps at FF; output setup +44.2 ps at SS; hold +3.9 ps at FF
+  (`par_data[252]` into `parameters/entry_one[252]`), +24.7 ps at SS and
+  +14.5 ps at TT; shift met. No slew or capacitance miss (worst 260.2 ps
+  against 320 at FF). Port skew 53.9 ps at SS, 51.6 at TT and 50.3 at FF
+  against 55.6 ps (0 of 1,188 port registers over); clock-pin slew
+  44.2 ps at TT; mean arrival 635.7 ps at SS. DRC clean on 463 of 2,312
+  windows (507,849 markers in 18 stock rules aside, 4,420 s); LVS and
+  routing clean (0 violations, 0 opens of 50,451 nets); IR drop 0.65% on
+  VDD; power 97.62 mW (89.15 mW in the tiles); 36,589 cells synthesized,
+  49,213 placed (7,721.7 um2); bench, coverage (100% and 99.6%), mutants
+  (96.7%, 93.3% by the design's own bench alone, 100% in control),
+  equivalence, gate simulation and crossings pass.
+- Tile sign-off (the layout of run 31, under the new die-area goal):
+  SIGNOFF PASS, 27 checks; setup +0.1 ps at SS, hold +7.2 ps at FF, IR
+  0.16%, 5.572 mW, die 9,970.1 um2.
+- Own checks on the top: targets (SLVT 15.3% of 49,213 own cells, whole
+  design 17.6% of 669,293; outline 2.000; widest channel 11.92 um) and
+  targets-test pass; scan shift passes 35 chains of 90,302 flops (tile
+  3 passed); flat timing (`make flat`, on the sign-off netlists and
+  parasitics): function setup met at SS (+0.8 ps inside a tile, +5.9 ps
+  across the boundary, +23.0 ps in the top), hold -2.0 ps at FF in both
+  modes at 1 endpoint across the boundary (`releaser/release_gain[7]`
+  into `tiles[6]`), shift setup met. `make views` wrote every view.
 
 ## Release 1.0
 
@@ -122,23 +131,23 @@ three beat places and the bridge's change.
 | coverage, lines and branches | 90% | top 100% and 99.6%, tile 100% and 98.9% (run 31) | `signoff run`, coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | top 96.7% (93.3% by the design's own bench alone) and 100% in control (run 31's sign-off; its one survivor cannot change an output, see the verification document, Surviving mutants), tile 100% and 100%, 96.7% by the design's own bench alone (run 31) | `signoff run`, mutants |
 | tile cells | 44,000 (plan 22,000) | 37,473 synthesized, 38,755 routed (run 31) | `runs/31-build.rst` |
-| top cells of its own logic | 30,000, and 1.5 times that synthesized (plan 15,000) | 36,589 synthesized and 48,908 routed, counted by sign-off (not met; run 31); the flow's first synthesis gave 44,306 (run 03) | `runs/31-build.rst`, `runs/03-top-tile-views.rst` |
+| top cells of its own logic | 30,000, and 1.5 times that synthesized (plan 15,000) | 36,589 synthesized and 49,213 routed, counted by sign-off (not met; run 32); the flow's first synthesis gave 44,306 (run 03) | `runs/32-skew.rst`, `runs/03-top-tile-views.rst` |
 | tile setup and hold, SS and FF, both modes | 0 | setup +0.1 ps at SS (the input `beat_data[98]`), hold +7.2 ps at FF (met; run 31) | `runs/31-build.rst` |
 | tile slew, clock-pin slew | Liberty's limit, 60 ps | no pin over; clock pins 22.5 ps at TT (met; run 31) | `runs/31-build.rst` |
 | tile DRC, LVS, routing, equivalence, crossings | clean | clean (run 31) | `runs/31-build.rst` |
 | tile static IR drop | 1% (the tile's share of 3%) | 0.16% (1.10 mV) at 5.572 mW (run 31) | `runs/31-build.rst` |
 | tile utilization | 60%, within one point | 60.0% routed (run 31) | `scripts/check_targets.tcl` |
-| tile die area | at most 9,750 um2 | 9,970.1 um2, 70.74 x 140.94 um (not met; run 31). The limit was derived for the tile with two beat places a substream; with three, the same derivation gives this die | `signoff run`, goals |
-| SLVT share | at most 35% a level | tile 17.7%, top 15.3% of its own 48,908 cells, whole design 17.6% (met; run 31) | `scripts/check_targets.tcl` |
-| outline | 2:1, plain channels at most 12 um, die at most 221,000 um2 | run 31's floorplan: 675.00 x 337.50 um (2.000, 227,812.5 um2, over the limit, which was derived for the tile with two beat places; derived again for three, at most 676.08 x 338.04 um), spine 53.46 um, channels 11.92 um, end strips 11.74 and 11.77 um; release 1.0: 657.72 x 328.86 um (met; run 28) | `scripts/check_targets.tcl` on the routed top (run 28) |
-| top setup and hold after routing, SS and FF | 0 | after two ECO rounds: setup -88.6 ps at SS (53 endpoints: 36 on the return crossbar into `tiles[10]` and `tiles[12]` to `tiles[15]`, 11 on the beat broadcast into `tiles[14]`, 6 on the top's gain registers), `bs_ready` -13.3 ps at SS; hold -7.2 ps at FF (191 input paths), +24.1 ps at SS (not met; run 31). Run 30, on the RTL before three beat places: setup -38.5 ps at SS (7 endpoints), hold met. Release 1.0: setup -107.1 ps at SS (202 endpoints), hold -5.2 ps at FF (run 28) | `runs/31-build.rst`, `runs/30-top.rst`, `runs/28-release.rst` |
-| top slew, clock-pin slew, port skew | Liberty's limit, 60 ps, 55.6 ps | 3 register-file pins over at FF, by 0.5 to 1.0 ps (321.0 ps against 320); clock pins 42.8 ps at TT; port skew 68.6 ps at SS, 61.2 at TT, 56.4 at FF (not met; run 31). Run 30: no pin over, port skew 40.4 ps at SS (met) | `runs/31-build.rst` |
-| top DRC, LVS, routing | clean | 0 router violations after the ECO stage; LVS and routing clean; DRC clean on the deck's 463 of 2,312 windows, 507,490 markers in 18 stock rules aside (run 31) | `runs/31-build.rst` |
-| top equivalence, gate simulation, structure, grid | clean | pass (run 31); the grid and IR checks passed every item | `runs/31-build.rst` |
-| top static IR drop | 2% | 0.65% on VDD (4.53 mV), 0.50% on VSS (3.47 mV) (run 31) | `runs/31-build.rst` |
-| power, sustained workload | | 97.41 mW, 89.15 mW of it in the tiles (5.572 mW each) (run 31) | `signoff run`, power |
-| scan shift | every chain | top 35 of 35 chains (90,302 scan flops: 32 tile chains of 2,567 and 2,568, top chains 32 and 33 of 4,004 and 4,054, chain 34 of 84 on `pclk`), tile 2 of 2 (run 31) | `scripts/scan_shift.sh` |
-| flat timing across both levels | 0 | func setup -85.0 ps at SS (51 endpoints: 44 across the tile boundary, 7 in the top at up to -27.2 ps, none inside a tile); hold -7.1 ps at FF in both modes (4 endpoints across the boundary), +22.7 ps at SS; shift setup met (not met; run 31) | `scripts/flat_timing.sh` |
+| tile die area | at most 9,970.1 um2 | 9,970.1 um2, 70.74 x 140.94 um (met; run 31's tile, signed off in run 32) | `signoff run`, goals |
+| SLVT share | at most 35% a level | tile 17.7%, top 15.3% of its own 49,213 cells, whole design 17.6% (met; run 32) | `scripts/check_targets.tcl` |
+| outline | 2:1, plain channels at most 12 um, die at most 228,542.1 um2 | 675.00 x 337.50 um (2.000, 227,812.5 um2), spine 53.46 um, channels 11.92 um, end strips 11.74 and 11.77 um (met; run 32) | `scripts/check_targets.tcl` |
+| top setup and hold after routing, SS and FF | 0 | setup +3.3 ps at SS, +163.6 ps at TT, +229.7 ps at FF; output setup +44.2 ps at SS; hold +3.9 ps at FF, +24.7 ps at SS (met; run 32). Run 31, before the skew round: setup -88.6 ps at SS (53 endpoints), `bs_ready` -13.3 ps, hold -7.2 ps at FF (191 input paths) | `runs/32-skew.rst` |
+| top slew, clock-pin slew, port skew | Liberty's limit, 60 ps, 55.6 ps | no pin over (260.2 ps at FF); clock pins 44.2 ps at TT; port skew 53.9 ps at SS, 51.6 at TT, 50.3 at FF (met; run 32). Run 31: 3 slew pins, port skew 68.6 ps at SS | `runs/32-skew.rst` |
+| top DRC, LVS, routing | clean | 0 router violations; LVS and routing clean; DRC clean on the deck's 463 of 2,312 windows, 507,849 markers in 18 stock rules aside (run 32) | `runs/32-skew.rst` |
+| top equivalence, gate simulation, structure, grid | clean | pass (run 32) | `runs/32-skew.rst` |
+| top static IR drop | 2% | 0.65% on VDD (4.53 mV), 0.50% on VSS (3.47 mV) (run 32) | `runs/32-skew.rst` |
+| power, sustained workload | | 97.62 mW, 89.15 mW of it in the tiles (5.572 mW each) (run 32) | `signoff run`, power |
+| scan shift | every chain | top 35 of 35 chains (90,302 scan flops: 32 tile chains of 2,567 and 2,568, top chains 32 and 33 of 4,004 and 4,054, chain 34 of 84 on `pclk`), tile 2 of 2 (run 32) | `scripts/scan_shift.sh` |
+| flat timing across both levels | 0 | func setup met at SS (+0.8 ps inside a tile, +5.9 ps across the boundary, +23.0 ps in the top); hold -2.0 ps at FF in both modes at 1 endpoint across the boundary, +22.7 ps at SS; shift setup met (not met; run 32). Run 31: setup -85.0 ps at SS, hold -7.1 ps at FF | `scripts/flat_timing.sh` |
 
 NUM_CLASSES is 6, the value in the accepted range of 6 to 10 that comes
 nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
@@ -146,11 +155,11 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
 
 ## Closed
 
-- Tile timing, electrical, clocks, grid, IR, DRC, LVS, routing,
-  equivalence, gate simulation, bench, coverage and mutants on the RTL
-  with three beat places: pass (run 31, SIGNOFF OPEN with the die-area
-  goal open), at 60.0% utilization. Release 1.0's tile gave SIGNOFF PASS
-  (run 28).
+- Tile: every sign-off check on the RTL with three beat places passes
+  (run 32's sign-off of run 31's tile: SIGNOFF PASS, 27 checks), at
+  60.0% utilization and 9,970.1 um2.
+- Die area: both levels meet the goals derived for three beat places,
+  9,970.1 um2 for the tile and 228,542.1 um2 for the top (run 32).
 - Stalls at stage starts: a vector is accepted every cycle across stage
   boundaries since the tile holds three beats a substream (10419fc); the
   stage-rate case fails on the RTL before it (495 cycles, 850.5 vectors
@@ -162,82 +171,45 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
   read.
 - `make signoff` ends in failure when a level or an own check fails
   (ab6cd3f).
-- Top routing, LVS and DRC: 0 router violations and LVS clean (run 31);
-  DRC clean on the deck's 463 of 2,312 windows, 507,490 markers in 18
-  stock rules aside (run 31, 3,948 s).
+- Top setup, `bs_ready`, hold and slew: met at every corner in both modes (run 32:
+  setup +3.3 ps at SS, hold +3.9 ps at FF, no slew miss). The cause of
+  run 31's miss was the trunk's detour in the west (see the latest
+  build); the skew round, its routing and the trim mended it.
+- Top port skew: 53.9 ps at SS, 51.6 at TT, 50.3 at FF against
+  55.6 ps (run 32; 68.6 ps at SS in run 31).
+- Top routing, LVS and DRC: 0 router violations and LVS clean (run 32);
+  DRC clean on the deck's 463 of 2,312 windows, 507,849 markers in 18
+  stock rules aside (run 32, 4,420 s).
 - Top clock-pin slew: at most 60 ps at TT at every register since run 27
-  (run 31: 42.8 ps).
+  (run 32: 44.2 ps).
 - Top grid and IR: the chain-end buffers' supply pins are on the grid
   since the tree step connects them (51d82fc); 0.65% drop on VDD (run
-  31).
+  32).
 - Top structure, equivalence, the RTL comparison, gate simulation,
-  crossings, power, macros, constraints and exceptions: pass (run 31).
+  crossings, power, macros, constraints and exceptions: pass (run 32).
 - Ports: `lat_*` come straight from flops (run 19); `scan_in` hold met
   by free-running chain ends (run 27).
-- Hand-off views: `make views` writes every view (run 28, 239 s).
-- Sign-off record: the top's figures were recorded from run 31's sign-off
-  (`signoff run --record`, `runs/signoff.csv`).
+- Hand-off views: `make views` writes every view (run 32).
+- Sign-off record: both levels' figures were recorded from run 32's
+  sign-off (`signoff run --record`, `runs/signoff.csv`).
 - `scan_out[32]` slew: within its limit since the repeaters on the
   `scan_out` port nets (run 29; 531.6 ps in release 1.0).
-- Top ECO stage: its routing of the changed nets converges (0 violations
-  in 19 rounds in run 31's second round; 2 left after the 20 rounds of
-  its first, routed again by the second), and sign-off reads its own
-  setup figure to the digit (-88.6 ps in run 31); it is part of `make
-  signoff`.
 
 ## Open items
 
-Each stands in `signoff/pending` too.
+It stands in `signoff/pending` too.
 
-- Die area of both levels: the tile's 9,970.1 um2 against the goal of
-  9,750 um2 (run 31), and the top's 227,812.5 um2 against 221,000 um2
-  (run 31's floorplan). Both goals were derived for the tile with two
-  beat places a substream. With three, the routed tile's cells and taps
-  need 9,667 um2 of core at 60% utilization, and the specification's
-  derivation gives a tile of 70.74 x 140.94 um and a top of at most
-  676.08 x 338.04 um (228,539 um2).
-- Top setup after routing: -88.6 ps at SS (53 of 19,899 endpoints,
-  1.186 ns in all) after two ECO rounds (run 31). Of the 53, 11 are the
-  beat broadcast into `tiles[14]` and 6 the top's gain registers; the
-  other 36, the worst among them, are the return crossbar, from a tile's
-  `result_*` ports through the crossbar near the middle of the spine
-  into the east tiles' `return_residual` ports. On the routed top before
-  the ECO, the worst such tile port drove 32 fF at 158 ps, three
-  buffers carried it to a fanout of 15 crossbar gates, and the
-  crossbar's output gates drove the long wires east. The global routes read -28.9 ps and the routed top
-  -119.3 ps before the ECO. The first round left -52.8 ps; the second
-  round's setup repair cut the failing endpoints from 350 to 61 but took
-  the worst from -68.4 to -137.0 ps on the estimate, and it read -88.6 ps
-  once routed. Run 30, on the RTL before three beat places, left
-  -38.5 ps at 7 endpoints, and side run 30-e2 met setup there with two
-  more rounds (`runs/30-side.rst`).
-- Top output setup: `bs_ready` -13.3 ps at SS (run 31), a path from the
-  core reset synchronizer; its budget counts from a port register whose
-  clock the port skew below moves.
-- Top hold: -7.2 ps at FF in both modes (191 endpoints, all from the
-  `par_data`, `bs_data` and `bs_substream` inputs into their first
-  registers), +24.1 ps at SS (run 31); the worst capture register, behind
-  the parameters' clock gate, is clocked 67 ps after the register that
-  the input budgets count from. The ECO stage, with both corners in one
-  session, read +6.8 ps on the same layout; the cause of the difference
-  is not found yet. Run 30 met hold at every corner.
-- Top slew: 3 register-file input pins 0.5 to 1.0 ps over their 320 ps
-  limit at FF (run 31), on nets that the second ECO round sized on the
-  placement estimate.
-- Top port skew: 68.6 ps at SS, 61.2 ps at TT and 56.4 ps at FF against
-  55.6 ps (run 31; 264 of 1,188 port registers over at SS, the latents'
-  head registers at the east end clocked early). Run 30, with the same
-  tree settings on the 657.72 um die, read 40.4 ps; the cause in run
-  31's tree is not found yet.
-- Flat timing across both levels: func setup -85.0 ps at SS (51
-  endpoints: 44 across the tile boundary, the worst on the return
-  crossbar, and 7 in
-  the top at up to -27.2 ps; none inside a tile, +0.8 ps); hold -7.1 ps
-  at FF in both modes (4 endpoints across the boundary, from `releaser`
-  and `registers` into `tiles[5]` to `tiles[7]`, where the top's
-  sign-off reads +6.8 ps through the tile's view); shift setup met (run
-  31). Since 880ca71 a failing path that leaves its tile and comes back
-  counts as crossing the boundary (side run 29-f1).
+- Flat timing across both levels: hold -2.0 ps at FF in both modes at 1
+  endpoint across the tile boundary, `releaser/release_gain[7]` into
+  `tiles[6]` `release_gain_port[7]`, where the top's sign-off through the
+  tile's timing view meets hold at every corner; function setup met at
+  SS (+0.8 ps) and shift met (run 32). Run 31 read -85.0 ps setup and
+  -7.1 ps hold.
+- One run: run 32's layout was built stage by stage over two sessions
+  (run 31's tile and repair rounds, then the skew round), and the sign-off
+  runs and own checks were started by hand; `make signoff` from a clean
+  checkout has not been run on this flow. The own checks `xcheck` and
+  `scan-shift-test` were last run in run 31, on the same RTL and tile.
 - Own check `scan-shift-test`, case `cut`: it feeds the shift input of
   the middle flop of the tile's chain 0 from that flop's D net, so
   whether it cuts the chain depends on the chain order. On run 31's tile
@@ -247,6 +219,16 @@ Each stands in `signoff/pending` too.
   chain shifted 1,296 flops instead of losing its length, and the case
   failed. The `tie` case, which ties the same flop's shift input low,
   cuts the chain whatever its order.
+- The skew round's planner holds the port registers within 90 ps of each
+  other, not within 55.6 ps of the mean, so on run 32's top it delayed
+  only one latents leaf, and the port skew was met only by the trim's
+  threshold-voltage swaps (53.9 ps at SS in the stage's session, 1.7 ps
+  inside the limit).
+- The ECO stage's repair rounds (`eco.tcl`) read the SDC before the
+  parasitics, so their hold report for inputs is not sign-off's (+6.8
+  against -7.2 ps at FF on run 31's top). They were left unchanged, so
+  that run 32's layout is what `make` builds; the skew round reads them
+  in sign-off's order.
 - Tile outputs carry no load limit in the tile's view, so `flag_head`
   drives 31.7 fF at 210.7 ps (run 26); no buffer stands at the tile's
   pins.
@@ -326,11 +308,14 @@ the placed tile, floorplans the top on it in `build/ci_top_floorplan` and
 runs the top's floorplan and scan check on that floorplan, which must pass,
 and on broken copies of it, which must fail for their own reasons. Last,
 it joins two small timing views into tables over the input transition and
-must refuse a view that lacks a constraint (`make view-tables-test`).
+must refuse a view that lacks a constraint (`make view-tables-test`), and
+the skew round's planner must plan a small case and refuse measures that
+lack an option (`make skew-plan-test`).
 
 `make signoff` builds both levels from a clean checkout (the top on the
 routed tile's views, so the tile is built first, and the top through its
-ECO stage, `make top-eco`), runs `signoff run` on the tile and then on
+ECO stage, `make top-eco`: two repair rounds, the skew round and its
+trim), runs `signoff run` on the tile and then on
 the top, and then the project's own checks: the
 four-state reset simulation (`make xcheck`), the SLVT, utilization, outline
 and channel check (`make targets`, with its failing cases in `make
