@@ -648,16 +648,14 @@ frozen:
      - Die area
      - Basis
    * - ``ymir_tile``
-     - at most 9,970.1 um2 (70.74 x 140.94 um)
-     - the routed tile's cells and taps at 60% utilization
+     - at most 9,970.1 um2
+     - the routed tile's cells and taps (5,802.0 um2, with three beat
+       places a substream) at 60% utilization: core 69.66 x 138.78 um,
+       die 70.74 x 140.94 um
    * - ``ymir_led``
-     - at most 228,542.1 um2 (676.08 x 338.04 um)
-     - 2:1, the tiles at 60% and every channel at 12 um
-
-The limits are those of the tile with three beat places a substream
-(Bitstream beats), whose routed cells and taps need 9,667 um2 of core at
-60% utilization (run 31). The block is built on the tile of
-70.74 x 140.94 um and a top of 675.00 x 337.50 um (227,812.5 um2).
+     - at most 228,542.1 um2
+     - 2:1, two rows of eight such tiles, every channel and end strip at
+       12 um: 676.08 x 338.04 um
 
 Power grid
 ----------
