@@ -72,23 +72,30 @@ ci-flow:
 	{ echo "ci-flow: failed"; tail -30 $(BUILD)/ci/flow.log; exit 1; }
 
 # The tile's timing views join views written at several input transitions
-# (flow/ymir_tile/view_tables.py): two views of a small case must join into
-# tables, and a view that lacks a constraint must stop the join
+# and take the derates from the measures (flow/ymir_tile/view_tables.py):
+# two views of a small case must join into derated tables over the clock's
+# transition too, with the earliest plain arrivals, and a view that lacks a
+# constraint or measures that lack a transition must stop the join
 VIEW_TABLES_CASE := tests/cases/view_tables
+view_tables_run = $(PYTHON) flow/ymir_tile/view_tables.py $(BUILD)/view_tables/$(1).lib \
+	--measures $(VIEW_TABLES_CASE)/$(2) --arrivals min \
+	0:$(VIEW_TABLES_CASE)/at_0.lib 100:$(VIEW_TABLES_CASE)/$(3)
 view-tables-test:
 	@mkdir -p $(BUILD)/view_tables
-	@$(PYTHON) flow/ymir_tile/view_tables.py $(BUILD)/view_tables/good.lib \
-		0:$(VIEW_TABLES_CASE)/at_0.lib 100:$(VIEW_TABLES_CASE)/at_100.lib
-	@grep -q 'values("10.0, 25.0")' $(BUILD)/view_tables/good.lib && \
+	@$(call view_tables_run,good,measures.tsv,at_100.lib)
+	@grep -q 'values("14.00000, 16.00000", "29.00000, 31.00000");' $(BUILD)/view_tables/good.lib && \
+		grep -q 'values("90.00000, 99.00000", "93.00000, 102.00000");' $(BUILD)/view_tables/good.lib && \
 		grep -q 'max_transition : 100.0;' $(BUILD)/view_tables/good.lib || \
-		{ echo "view-tables-test: FAIL, the joined case lacks its table or limit"; exit 1; }
-	@if $(PYTHON) flow/ymir_tile/view_tables.py $(BUILD)/view_tables/broken.lib \
-		0:$(VIEW_TABLES_CASE)/at_0.lib 100:$(VIEW_TABLES_CASE)/broken_at_100.lib \
-		> $(BUILD)/view_tables/broken.log 2>&1; then \
+		{ echo "view-tables-test: FAIL, the joined case lacks its derated table, arrivals or limit"; exit 1; }
+	@if $(call view_tables_run,broken,measures.tsv,broken_at_100.lib) > $(BUILD)/view_tables/broken.log 2>&1; then \
 		echo "view-tables-test: FAIL, a view without its fall constraint was joined"; exit 1; fi
 	@grep -q "FAIL, .*broken_at_100.lib holds 1 constraints" $(BUILD)/view_tables/broken.log || \
 		{ cat $(BUILD)/view_tables/broken.log; echo "view-tables-test: FAIL, the join stopped for another reason"; exit 1; }
-	@echo "view-tables-test: the case joins, and the broken view stops the join"
+	@if $(call view_tables_run,unmeasured,broken_measures.tsv,at_100.lib) > $(BUILD)/view_tables/unmeasured.log 2>&1; then \
+		echo "view-tables-test: FAIL, a view was joined without the measures of one transition"; exit 1; fi
+	@grep -q "FAIL, no measure for the setup_rising rise constraint of data_in at 100.0 ps" $(BUILD)/view_tables/unmeasured.log || \
+		{ cat $(BUILD)/view_tables/unmeasured.log; echo "view-tables-test: FAIL, the join stopped for another reason"; exit 1; }
+	@echo "view-tables-test: the case joins with its derates, and the broken view and measures stop the join"
 
 # The skew round's planner (flow/ymir_led/skew_plan.py): a small case of two
 # branches must plan two buffers for the late one, and measures without

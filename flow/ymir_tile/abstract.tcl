@@ -46,7 +46,61 @@ foreach slew $::env(TILE_VIEW_SLEWS) {
     write_timing_model -library_name ymir_tile_$corner -cell_name ymir_tile $part
     lappend parts "$slew:$part"
 }
-exec python3 $::env(TILE_FLOW_DIR)/view_tables.py $views/ymir_tile_$corner.lib {*}$parts >@ stdout
+
+# write_timing_model leaves the SDC's derates out of the setup and hold
+# constraints, gives each output the derated latest arrival, which the top
+# derates again, and holds every arc at the ideal clock transition. On run
+# 32's top the fast view so read hold at release_gain[7] of tiles[6] 10 ps
+# or more easier than flat timing did. The ports are measured here with
+# the derates and without them, at each input and clock transition,
+# against the ideal clock edge with no uncertainty, and view_tables.py puts
+# the derated constraints and the plain arrivals into the view, both as
+# tables over the clock transition too. The slow view takes the latest
+# arrivals, since it decides setup at SS, and the fast and typical views
+# the earliest, since they decide hold at FF and TT.
+set data_inputs [all_inputs -no_clocks]
+set_input_delay -clock core_clk 0 $data_inputs
+set_output_delay -clock core_clk 0 [all_outputs]
+set_clock_uncertainty 0 [all_clocks]
+set measures $views/ymir_tile_$corner.measures.tsv
+set channel [open $measures w]
+puts $channel "period\t[get_property [get_clocks core_clk] period]"
+
+# Record each port's slack by kind and edge
+proc record_slacks {channel prefix ports} {
+    foreach port $ports {
+        set name [get_full_name $port]
+        foreach kind {min max} {
+            foreach edge {rise fall} {
+                puts $channel "$prefix\t$name\t$kind\t$edge\t[get_property $port slack_${kind}_$edge]"
+            }
+        }
+    }
+}
+
+foreach derates {derated plain} {
+    if {$derates eq "plain"} {
+        foreach kind {-cell_delay -net_delay -cell_check} {
+            set_timing_derate -early 1.0 $kind
+            set_timing_derate -late 1.0 $kind
+        }
+    }
+    foreach clock_slew $::env(TILE_VIEW_CLOCK_SLEWS) {
+        set_input_transition $clock_slew [get_ports core_clk]
+        foreach slew $::env(TILE_VIEW_SLEWS) {
+            set_input_transition $slew $data_inputs
+            record_slacks $channel "$derates\t$clock_slew\t$slew" $data_inputs
+        }
+        foreach load $::env(TILE_VIEW_LOADS) {
+            set_load $load [all_outputs]
+            record_slacks $channel "$derates\t$clock_slew\tL$load" [all_outputs]
+        }
+    }
+}
+close $channel
+set arrivals [expr {$corner eq "slow" ? "max" : "min"}]
+exec python3 $::env(TILE_FLOW_DIR)/view_tables.py $views/ymir_tile_$corner.lib \
+    --measures $measures --arrivals $arrivals {*}$parts >@ stdout
 foreach part $parts {
     file delete [lindex [split $part :] 1]
 }

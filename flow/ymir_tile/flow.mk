@@ -34,6 +34,13 @@ TILE_ABSTRACT_INPUTS = $(TILE_FLOW)/abstract.tcl $(TILE_FLOW)/view_tables.py $(T
 # Input transitions (ps) at which the timing views hold their setup and
 # hold constraints (abstract.tcl); the last is the inputs' transition limit
 TILE_VIEW_SLEWS := 0 40 80 120 160 200 250
+# Clock transitions (ps) over which the views hold their constraints and
+# clock-to-output delays; the first must be 0, at which the views are written
+TILE_VIEW_CLOCK_SLEWS := 0 20 40
+# Output loads (fF) at which abstract.tcl measures the outputs' arrivals
+# for the views: two points of the clock-to-output tables' load index, which
+# give each table's place and slope
+TILE_VIEW_LOADS := 11.52 46.08
 
 # Print the settings of config.mk under the named stage headings, without
 # comments, so that a comment edit reruns nothing
@@ -128,7 +135,7 @@ for corner in $(or $(4),slow fast typical); do \
 	echo "tile-abstract: writing the $$corner view in $(3)"; \
 	case $$corner in slow) key=SLOW_LIB_FILES;; fast) key=FAST_LIB_FILES;; *) key=TC_NLDM_LIB_FILES;; esac; \
 	libs=$$($(TILE_ORFS) print-$$key | sed -n "s/^$$key: //p"); \
-	TILE_CORNER=$$corner TILE_VIEW_SLEWS='$(TILE_VIEW_SLEWS)' TILE_LIBS="$$libs" TILE_DB=$(1) TILE_SPEF=$(2) TILE_VIEWS_DIR=$(3) \
+	TILE_CORNER=$$corner TILE_VIEW_SLEWS='$(TILE_VIEW_SLEWS)' TILE_VIEW_LOADS='$(TILE_VIEW_LOADS)' TILE_VIEW_CLOCK_SLEWS='$(TILE_VIEW_CLOCK_SLEWS)' TILE_LIBS="$$libs" TILE_DB=$(1) TILE_SPEF=$(2) TILE_VIEWS_DIR=$(3) \
 		YMIR_TILE_SDC=$(TILE_SDC) TILE_FLOW_DIR=$(TILE_FLOW) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		openroad -no_init -threads $(or $(5),$(TILE_CORES)) -exit $(TILE_FLOW)/abstract.tcl \
 		> $(3)/abstract_$$corner.log 2>&1 || { tail -20 $(3)/abstract_$$corner.log; exit 1; }; \
@@ -136,7 +143,7 @@ done
 endef
 
 tile-abstract: tile-eco
-	@hash=$$( { cat $(TILE_WORK)/eco.stamp $(TILE_ABSTRACT_INPUTS); echo '$(TILE_VIEW_SLEWS)'; } | sha256sum | cut -c1-32); \
+	@hash=$$( { cat $(TILE_WORK)/eco.stamp $(TILE_ABSTRACT_INPUTS); echo '$(TILE_VIEW_SLEWS) $(TILE_VIEW_LOADS) $(TILE_VIEW_CLOCK_SLEWS)'; } | sha256sum | cut -c1-32); \
 	if [ -f $(TILE_WORK)/ymir_tile.lef ] && [ "$$hash" = "$$(cat $(TILE_WORK)/abstract.stamp 2>/dev/null)" ]; then \
 		echo "tile-abstract: inputs unchanged"; \
 	else \
@@ -151,7 +158,7 @@ tile-abstract: tile-eco
 # top is finished against the routed tile's views.
 tile-abstract-early: tile-cts
 	@mkdir -p $(TILE_WORK)/early; \
-	hash=$$( { cat $(TILE_WORK)/cts.stamp $(TILE_ABSTRACT_INPUTS) $(TILE_FLOW)/setrc.tcl; echo '$(TILE_VIEW_SLEWS)'; } | sha256sum | cut -c1-32); \
+	hash=$$( { cat $(TILE_WORK)/cts.stamp $(TILE_ABSTRACT_INPUTS) $(TILE_FLOW)/setrc.tcl; echo '$(TILE_VIEW_SLEWS) $(TILE_VIEW_LOADS) $(TILE_VIEW_CLOCK_SLEWS)'; } | sha256sum | cut -c1-32); \
 	if [ -f $(TILE_WORK)/early/ymir_tile.lef ] && [ "$$hash" = "$$(cat $(TILE_WORK)/early/abstract.stamp 2>/dev/null)" ]; then \
 		echo "tile-abstract-early: inputs unchanged"; \
 	else \

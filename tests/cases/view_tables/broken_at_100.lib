@@ -22,5 +22,21 @@ library (view_tables_case) {
         }
       }
     }
+    pin("data_out") {
+      direction : output;
+      capacitance : 0.0;
+      timing() {
+        related_pin : "core_clk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+          index_1("1.44000,  2.88000");
+          values("100.0,110.0");
+        }
+        cell_fall(template_1) {
+          index_1("1.44000,  2.88000");
+          values("105.0,115.0");
+        }
+      }
+    }
   }
 }
