@@ -280,14 +280,38 @@ at each transition of ``TILE_VIEW_SLEWS`` (0, 40, 80, 120, 160, 200 and
 250 ps), and ``flow/ymir_tile/view_tables.py`` joins them into one view
 whose constraints are tables over the input's transition, with the last
 transition as each data input's ``max_transition``. It stops when the
-views differ in anything but those values. On run 27's routed top (side
-run 28-v1) flat timing at SS read the five worst paths into a tile at
--103.5 to -96.8 ps; the scalar view read them at -75.7 to -46.8 ps, the
-tables at -100.4 to -82.7 ps, so that the gap fell from 28 to 52 ps to at
-most 15.1 ps, and on one path the tables read 3.0 ps worse than flat
-timing. With the tables, 261 tile inputs miss setup on that top, against
-148 with the scalar view and 283 endpoints across the boundary in flat
-timing; 5 inputs lie over the new limit (276.0 ps at worst).
+views differ in anything but those values.
+
+``write_timing_model`` also leaves the SDC's derates out of the setup and
+hold constraints, gives each output arc the derated latest arrival, which
+the top then derates again, and takes every arc at the ideal clock
+transition. The top derates a view's delay arcs but not its constraints,
+so the views were easy on hold at both sides of the boundary: on run 32's
+top, sign-off through them met hold into ``tiles[6]`` at
+``release_gain[7]`` with +3.9 ps or more, where flat timing read -2.0 ps.
+The session therefore measures every port's slack against the ideal clock
+edge with no uncertainty, with the derates and without them, at each
+input transition and at each clock transition of ``TILE_VIEW_CLOCK_SLEWS``
+(0, 20 and 40 ps), and at two loads on the outputs (``TILE_VIEW_LOADS``,
+11.52 and 46.08 fF). ``view_tables.py`` makes each constraint the derated
+one, as a table over the input's and the clock's transitions, and each
+clock-to-output delay the plain arrival, as a table over the clock's
+transition and the load, through the two measured loads with the model's
+shape. The slow view takes the latest arrival, since it decides setup at
+SS, and the fast and typical views the earliest, since they decide hold.
+Before that, the script checks every constraint of the model against the
+plain measure (within 1 ps; a multicycle path moves a setup measure by
+whole periods) and every output table against the derated latest arrival
+(within 15 ps or 5%), and it stops on a constraint or arc without a measure.
+On run 31's tile the derates add 15.1 to 50.5 ps to the constraints at SS
+and 9.2 to 32.4 ps at FF, and the earliest plain arrivals lie 15.1 to
+27.2 ps below the model's outputs at FF (side run 33-v2,
+``runs/33-views.rst``). With these views, sign-off of run 32's routed top
+reads hold -2.8 ps at FF at the endpoint where flat timing reads -2.0 ps,
+and setup +7.6 ps at SS on the path (``tiles[14]`` into ``tiles[11]``)
+where flat timing reads +5.9 ps. The slow view gives no earliest arrival,
+so hold at SS through it is easier than flat timing by the spread of the
+tile's output paths; flat timing checks it.
 To run the top before they exist, give another folder that holds
 ``ymir_tile.lef``, ``ymir_tile_slow.lib`` and ``ymir_tile_fast.lib``, for
 example ``make top-place TOP_TILE_VIEWS=build/some/views``. Each run uses 4
@@ -728,11 +752,13 @@ parasitics source (below), repairs slew and capacitance (with the case analysis 
 A swap between the L, R and SL flavours of a cell counts as no change,
 since the kit draws them alike but for the implant layers. Paths captured
 at a tile are repaired with ``TOP_ECO_TILE_SETUP_UNCERTAINTY`` at the
-tiles' clock pins: 49 ps, the SDC's 33 and the 15.1 ps by which flat
-timing read run 27's worst paths into a tile below the tile's tables
-(side run 28-v1). With the scalar view of run 27 this margin was 88 ps,
-since flat timing read run 26's worst path into a tile 52.4 ps below that
-view.
+tiles' clock pins: 35 ps, the SDC's 33 and 2 ps for the 1.7 ps by which
+the tile's view read run 32's worst path into a tile easier than flat
+timing (side run 33-v2). The SDC's hold uncertainty is set at those pins
+again (``TOP_ECO_TILE_HOLD_UNCERTAINTY``, 8 ps), since a pin's uncertainty
+takes the place of the clock's for hold too: set for setup alone, it left
+every hold check into a tile without uncertainty, 8 ps easier than
+sign-off.
 
 The changed nets, and the nets of the cells within
 ``TOP_ECO_NEIGHBOUR_UM`` of a changed cell in its row, lose their wires
@@ -850,15 +876,21 @@ register's distance from the mean) while the worst setup slack at SS and
 the worst hold slack at FF keep their limits. The flavours are drawn
 alike, so the trim changes no wire.
 
-The round reads the parasitics before the constraints, as sign-off does.
-The SDC counts the port budgets from the register nearest the mean clock
-arrival, and read before the parasitics it picks that register from
-unannotated arrivals: the repair rounds (``eco.tcl``) read them in that
-order, and their report of the worst input hold at FF, +6.8 ps on run 31's
-routed top, stood against -7.2 ps at sign-off; the round's fast session,
-in sign-off's order, reads -7.2 ps. The round also reads the kit's
-sequential views with the condition taken off the clock gates' clock
-arcs, as sign-off does.
+Every step that repairs or reports on the routed top or tile reads the
+parasitics, then the constraints, then the parasitics again, as sign-off
+does: the repair rounds (``eco.tcl`` of both levels), the skew round, the
+trim, the tile's views and flat timing. The SDC counts the port budgets
+from the register nearest the mean clock arrival, and read before the
+parasitics it picks that register from unannotated arrivals. The repair
+rounds read them in that order up to run 32, and their first report on
+run 32's routed top read hold -46.5 ps at FF at ``par_data[252]``, where
+sign-off meets it; in sign-off's order, and with the hold uncertainty at
+the tiles' pins, the same report reads hold -2.8 ps and setup +7.6 ps,
+sign-off's figures to the digit (side run 33-e1). The flow's own final
+report (``6_report``) still reads the SDC that the tree step wrote ahead
+of extraction, and one parasitics file for both corners; no step judges
+by it. The skew round also reads the kit's sequential views with the
+condition taken off the clock gates' clock arcs, as sign-off does.
 
 Detailed routing stops after ten rounds (``DETAILED_ROUTE_END_ITERATION``).
 In run 16 it reached 377 violations after the tenth round and 246 after

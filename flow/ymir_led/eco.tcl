@@ -22,6 +22,16 @@ foreach lib $::env(TOP_FAST_LIBS) {
 }
 read_db $::env(ECO_INPUT)
 source $::env(YMIR_FLOW_DIR)/setrc.tcl
+# Read the parasitics, the constraints and the parasitics again, as
+# sign-off does. The SDC counts the port budgets from the register nearest
+# the mean clock arrival (at_mean_arrival), which only the routed wires
+# place where sign-off finds it: read ahead of the parasitics, the stage
+# chose another register and read the worst input hold at FF +6.8 ps on
+# run 31's routed top, where sign-off read -7.2 ps. The second read drops
+# the reduced wire models that the SDC's arrivals fixed before its port
+# loads were set.
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(YMIR_SDC)
 set_propagated_clock [all_clocks]
@@ -30,12 +40,14 @@ read_spef -corner fast $::env(ECO_SPEF)
 # The cells that the flow keeps off, as its load step sets them
 set_dont_use $::env(TOP_DONT_USE)
 
-# The tile's timing view holds its constraints in tables over the input
-# transition, but flat timing of run 27 still read the worst paths into a
-# tile up to 15.1 ps below them (side run 28-v1; with the scalar view of
-# run 26, 52.4 ps). Paths captured at a tile are repaired here with that
-# much more setup uncertainty, at the tiles' clock pins.
-set_clock_uncertainty -setup $::env(ECO_TILE_SETUP_UNCERTAINTY) [get_pins -hierarchical tiles*/core_clk]
+# Repair paths captured at a tile with more setup uncertainty, for what
+# flat timing reads below the tile's view. A pin's uncertainty replaces the
+# clock's for hold too, so the SDC's hold uncertainty is set again with it:
+# set for setup alone, it left hold into the tiles 8 ps easier than
+# sign-off on run 32's top.
+set tile_clock_pins [get_pins -hierarchical tiles*/core_clk]
+set_clock_uncertainty -setup $::env(ECO_TILE_SETUP_UNCERTAINTY) $tile_clock_pins
+set_clock_uncertainty -hold $::env(ECO_TILE_HOLD_UNCERTAINTY) $tile_clock_pins
 
 proc eco_report {label} {
     set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -357,7 +369,7 @@ write_spef $eco_spef
 read_spef -corner slow $eco_spef
 read_spef -corner fast $eco_spef
 eco_report "after routing, with the tiles' uncertainty"
-unset_clock_uncertainty -setup [get_pins -hierarchical tiles*/core_clk]
+unset_clock_uncertainty -setup -hold $tile_clock_pins
 eco_report "after routing"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

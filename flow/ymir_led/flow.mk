@@ -143,9 +143,12 @@ TOP_ECO_SETUP_MARGIN := 15
 # parameters/occupancy[0]) 8.6 ps below the stage's own report in side run
 # 29-e1, where the margin was 8 ps
 TOP_ECO_HOLD_MARGIN := 15
-# The SDC's 33 ps and 16 ps for the gap between the tile's view and flat
-# timing (eco.tcl)
-TOP_ECO_TILE_SETUP_UNCERTAINTY := 49
+# Uncertainty at the tiles' clock pins in the ECO stage (eco.tcl): for
+# setup, the SDC's 33 ps and 2 ps for the gap between the tile's view and
+# flat timing, where the view read run 32's worst path into a tile 1.7 ps
+# easier at SS (side run 33-v2); for hold, the SDC's 8 ps
+TOP_ECO_TILE_SETUP_UNCERTAINTY := 35
+TOP_ECO_TILE_HOLD_UNCERTAINTY := 8
 # Cells this near a changed cell in its row have their nets routed again
 TOP_ECO_NEIGHBOUR_UM := 1.0
 # Only the changed nets and their row neighbours are routed again
@@ -217,7 +220,7 @@ TOP_SKEW_MEASURE_CORES := 6
 .PHONY: top-eco
 
 top-eco: top-final
-	@hash=$$( { cat $(TOP_WORK)/stamps/final.sha $(TOP_ECO_INPUTS); echo '$(TOP_ECO_ROUNDS) $(TOP_ECO_ROUTE_ROUNDS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_TILE_SETUP_UNCERTAINTY) $(TOP_ECO_NEIGHBOUR_UM) $(TOP_ECO_REROUTE_ALL) $(TOP_ROUTE_CORES)'; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(TOP_WORK)/stamps/final.sha $(TOP_ECO_INPUTS); echo '$(TOP_ECO_ROUNDS) $(TOP_ECO_ROUTE_ROUNDS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_TILE_SETUP_UNCERTAINTY) $(TOP_ECO_TILE_HOLD_UNCERTAINTY) $(TOP_ECO_NEIGHBOUR_UM) $(TOP_ECO_REROUTE_ALL) $(TOP_ROUTE_CORES)'; } | sha256sum | cut -c1-64 ); \
 	skew_hash=$$( { echo "$$hash"; cat $(TOP_ECO_SKEW_INPUTS); echo '$(TOP_ECO_SKEW_STEP_SLOW) $(TOP_ECO_SKEW_STEP_FAST) $(TOP_ECO_SKEW_HOLD_FLOOR) $(TOP_ECO_SKEW_SPREAD) $(TOP_ECO_SKEW_MOST) $(TOP_ECO_SKEW_GOAL) $(TOP_ECO_SKEW_HOLD_BUFFER) $(TOP_ECO_SKEW_HOLD_STEP) $(TOP_ECO_SKEW_INPUT_HOLD_FLOOR) $(TOP_ECO_SKEW_SLEW_ROOM) $(TOP_ECO_SKEW_TOUCH_ROUNDS) $(TOP_ECO_SKEW_DRY_RUN)'; } | sha256sum | cut -c1-64 ); \
 	trim_hash=$$( { echo "$$skew_hash $(TOP_ECO_SKEW_PASSES)"; cat $(TOP_FLOW)/skew_trim.tcl; echo '$(TOP_ECO_SKEW_TRIM_ROUNDS) $(TOP_ECO_SKEW_PORT_LIMIT) $(TOP_ECO_SKEW_PORT_ROOM) $(TOP_ECO_SKEW_PORT_SWAPS)'; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(TOP_WORK)/eco.odb ] && [ "$$trim_hash" = "$$(cat $(TOP_WORK)/stamps/eco.sha 2>/dev/null)" ]; then \
@@ -234,7 +237,7 @@ top-eco: top-final
 			YMIR_HALO_UM=$(call top_print,YMIR_HALO_UM) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 			ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUTE_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 			ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_INCREMENTAL_ARGS=-resistance_aware \
-			ECO_TILE_SETUP_UNCERTAINTY=$(TOP_ECO_TILE_SETUP_UNCERTAINTY) ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) \
+			ECO_TILE_SETUP_UNCERTAINTY=$(TOP_ECO_TILE_SETUP_UNCERTAINTY) ECO_TILE_HOLD_UNCERTAINTY=$(TOP_ECO_TILE_HOLD_UNCERTAINTY) ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) \
 			ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL); \
 		input=$(TOP_WORK)/final; \
 		for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \

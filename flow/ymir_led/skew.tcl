@@ -56,21 +56,22 @@ if {$phase in {apply touch}} {
 }
 read_db [expr {$phase eq "touch" ? $::env(ECO_OUTPUT) : $::env(ECO_INPUT)}]
 source $::env(YMIR_FLOW_DIR)/setrc.tcl
-# The parasitics come before the constraints, as in sign-off: the SDC
-# counts the port budgets from the register nearest the mean clock arrival
-# (at_mean_arrival), and read before the parasitics it chose a register
-# whose arrival was not that of the routed top. So the ECO stage
-# (eco.tcl), which reads them the other way round, read the worst input
-# hold at FF +6.8 ps on run 31's routed top, where sign-off read -7.2 ps.
-if {$phase eq "touch"} {
-    read_spef -corner slow $stem.spef
-    read_spef -corner fast $stem.spef
-} elseif {$phase eq "apply"} {
-    read_spef -corner slow $::env(ECO_SPEF)
-    read_spef -corner fast $::env(ECO_SPEF)
-} else {
-    read_spef $::env(ECO_SPEF)
+# Read the parasitics, the constraints and the parasitics again, as
+# sign-off does. The SDC counts the port budgets from the register nearest
+# the mean clock arrival (at_mean_arrival), which only the routed wires
+# place where sign-off finds it.
+proc read_parasitics {phase stem} {
+    if {$phase eq "touch"} {
+        read_spef -corner slow $stem.spef
+        read_spef -corner fast $stem.spef
+    } elseif {$phase eq "apply"} {
+        read_spef -corner slow $::env(ECO_SPEF)
+        read_spef -corner fast $::env(ECO_SPEF)
+    } else {
+        read_spef $::env(ECO_SPEF)
+    }
 }
+read_parasitics $phase $stem
 set ::clock_tree_built 1
 # Constrained as sign-off's function mode, with the shift enable held, so
 # that the port registers are those of sign-off's port skew and not every
@@ -78,6 +79,7 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(YMIR_SDC)
 set_propagated_clock [all_clocks]
+read_parasitics $phase $stem
 set_dont_use $::env(TOP_DONT_USE)
 
 proc skew_report {label} {

@@ -22,13 +22,15 @@ foreach lib $::env(TOP_FAST_LIBS) {
 }
 read_db $::env(ECO_INPUT)
 source $::env(YMIR_FLOW_DIR)/setrc.tcl
-# Parasitics before constraints, as in sign-off and skew.tcl
+# Parasitics, constraints and parasitics again, as in sign-off and skew.tcl
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(YMIR_SDC)
 set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
 
 proc trim_report {label} {
     utl::info FLW 990 [format "Skew trim %s: setup %.1f ps (TNS %.3f ns), hold %.1f ps." $label \

@@ -14,6 +14,11 @@ read_db $::env(ECO_INPUT)
 # Keep to the flow's cells: the list is the one that the flow's stages use
 set_dont_use $::env(TILE_DONT_USE)
 source $::env(TILE_FLOW_DIR)/setrc.tcl
+# Read the parasitics, the constraints and the parasitics again, as
+# sign-off does, so that the register from which the SDC counts the port
+# budgets (at_mean_arrival) is chosen on the routed wires
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(YMIR_TILE_SDC)
 set_propagated_clock [all_clocks]
