@@ -407,10 +407,12 @@ timing:
      - run
    * - flat timing across both levels
      - hold -2.0 ps at FF in both modes at 1 endpoint across the tile
-       boundary (``releaser/release_gain[7]`` into ``tiles[6]``), where
-       the top's sign-off through the tile's timing view meets hold;
+       boundary (``releaser/release_gain[7]`` into ``tiles[6]``);
        function setup met at SS (+0.8 ps)
      - run 32
+   * - top hold at FF through the mended tile views
+     - -2.8 ps at the same endpoint, 1 of 17,717
+     - side run 33-v2
 
 Views
 -----
@@ -465,11 +467,19 @@ expect ``::clock_tree_built`` set to 1 once the tree exists.
 
 The timing views are written in function mode, one corner a session,
 without input drivers and without the clock's source latency. The tile's
-views of release 1.0 hold each setup and hold constraint at the ideal
-input transition; from 0dca3dd on, they hold tables over the input
-transition from 0 to 250 ps, and each data input carries a
-``max_transition`` of 250 ps (Ymir-LED implementation, Top, Running the
-flow). The top's views take the routed tile's views for the tiles. Note
+views hold each setup and hold constraint as a table over the input
+transition from 0 to 250 ps and the clock transition from 0 to 40 ps,
+with the tile's derates in it, and each data input carries a
+``max_transition`` of 250 ps. Each clock-to-output delay is a table over
+the clock transition and the load, without the derates, which your
+timing applies: the latest arrival in the slow view and the earliest in
+the typical and fast views (Ymir-LED implementation, Top, Running the
+flow). Views written before the side runs of run 33 left the derates out
+of the constraints, held derated arrivals and took the ideal clock
+transition, which made hold into a tile 10 ps or more easier
+than flat timing. The top's own views are still written by
+``write_timing_model`` alone, so their constraints leave out the top's
+derates in the same way. The top's views take the routed tile's views for the tiles. Note
 that the top's views time the block as its Liberty models see it, so they
 leave out the paths inside the tiles, and the open items above apply to
 them.

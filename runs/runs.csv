@@ -120,3 +120,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 32,tile,signoff,0.1,0.0,7.2,,0,38755,5757.0,"run 31's tile under the die-area goal of 9970.1 um2 now locked: SIGNOFF PASS, 27 passed"
 32,top,signoff,3.3,0.0,3.9,,0,49213,7721.7,"SIGNOFF PASS, 29 passed (06:45 to 08:00, -j 9); port skew 53.9 ps at SS; DRC clean on 463 of 2312 windows (4420 s); IR 0.65%; 97.62 mW; mutants 96.7% and 100%"
 32,top,flat,0.8,0.0,-2.0,,,669293,,"make flat on run 32's sign-off netlists and parasitics: func SS met (+0.8 inside a tile, +5.9 across, +23.0 top); hold -2.0 ps at FF in both modes at 1 endpoint across (releaser/release_gain[7] into tiles[6]); shift met"
+33-v1,top,signoff,8.2,0.0,1.1,,,49213,,"--only slack,clocks on run 32's routed top with tile views carrying the derates: both pass; hold +1.1 ps at FF at release_gain[7] into tiles[6]"
+33-v2,top,signoff,7.6,0.0,-2.8,,,49213,,"--only slack,clocks,electrical on run 32's routed top with the mended tile views (derates and clock transition): hold -2.8 ps at FF at 1 endpoint (release_gain[7] into tiles[6], flat -2.0); clocks and electrical pass"
+33-e1,top,eco,7.6,0.0,-2.8,,,,,"first report of an ECO repair round on run 32's top: parasitics, SDC, parasitics and the SDC's hold uncertainty at the tiles' pins equal sign-off; with the SDC first: setup -23.5 ps, hold -46.5 ps"

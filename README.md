@@ -10,21 +10,52 @@ deal, return and output logic, the registers and the APB bridge.
 
 <img src="runs/ymir_led-final.png" width="480" alt="Routed top level: tiles in two rows of eight with the spine between them">
 
-**Run 32 gives SIGNOFF PASS at both levels** (the tile with 27 checks, the top with 29 checks; `runs/32-skew.rst`). Release 1.0
-(commit 4f79efc, run 28) was `make signoff` from a clean checkout with an
-empty build folder: the tile gave SIGNOFF PASS, the top SIGNOFF FAIL
-(`runs/28-release.rst`). Since then the tile holds three beat places a
-substream, so that a vector is accepted every cycle across stage
+**The design is not signed off.** Run 32 gave SIGNOFF PASS at both levels
+(the tile with 27 checks, the top with 29 checks; `runs/32-skew.rst`), but
+flat timing, an own check, read hold -2.0 ps at FF at one endpoint across
+the tile boundary. The cause was the tile's timing views, which left the
+tile's derates out of their constraints, gave the top derated arrivals to
+derate again and held every arc at the ideal clock transition (side runs
+33-v1 and 33-v2, `runs/33-views.rst`). With the mended views, sign-off of
+run 32's routed top reads that miss too (hold -2.8 ps at FF at the same
+endpoint, 1 of 17,717), and every other path into a tile within 0.8 ps of
+flat timing. The ECO stage's repair rounds now read the parasitics and the
+constraints in sign-off's order, with the hold uncertainty at the tiles'
+clock pins, and their report equals sign-off's on run 32's top (side run
+33-e1). The views are inputs of the top's synthesis, so the top must be
+laid out again with both changes; that build, one `make signoff` from a
+clean checkout, has not finished.
+
+Release 1.0 (commit 4f79efc, run 28) was `make signoff` from a clean
+checkout with an empty build folder: the tile gave SIGNOFF PASS, the top
+SIGNOFF FAIL (`runs/28-release.rst`). Since then the tile holds three beat
+places a substream, so that a vector is accepted every cycle across stage
 boundaries, and the APB bridge keeps its read data stable under a core
 reset. Run 31 built both levels on that RTL from an empty build folder
-(`runs/31-build.rst`); run 32 is the top's ECO stage with its new skew
-round and trim on run 31's routed top, and sign-off of both levels
-(`runs/32-skew.rst`). The die-area goals now stand at 9,970.1 um2 for the
-tile and 228,542.1 um2 for the top, derived for three beat places, and
-both levels meet them. Flat timing across both levels, an own check, still misses hold by 2.0 ps at FF at one endpoint across the tile boundary, where sign-off through the tile's timing view meets it. The design is not yet signed
-off by one run: run 32's layout was built stage by stage over two
-sessions and its own checks started by hand, not by one `make signoff`
-from a clean checkout.
+(`runs/31-build.rst`); run 32 is the top's ECO stage with its skew round
+and trim on run 31's routed top, and sign-off of both levels. The
+die-area goals stand at 9,970.1 um2 for the tile and 228,542.1 um2 for the
+top, derived for three beat places, and both levels meet them.
+
+## Side runs 33: the tile's views and the ECO stage's reading
+
+Side runs on run 32's routed top and run 31's routed tile, with no change
+to the layout (`runs/33-views.rst`). Sign-off ran `--only
+slack,clocks,electrical` against views written by the mended
+`flow/ymir_tile/abstract.tcl`; flat timing is run 32's.
+
+| path at the boundary | flat timing | old views | mended views (33-v2) |
+|---|---|---|---|
+| hold at FF, `release_gain[7]` into `tiles[6]` | -2.0 ps | +8.0 ps or more | -2.8 ps |
+| hold at FF, `return_valid` into `tiles[7]` | +3.1 ps | | +3.0 ps |
+| hold at FF, `cfg_wdata[7]` into `tiles[5]` | +3.6 ps | | +3.1 ps |
+| setup at SS, `tiles[14]` into `tiles[11]` | +5.9 ps | +3.3 ps | +7.6 ps |
+| setup at SS, `tiles[0]` into `tiles[12]` | +7.7 ps | | +8.8 ps |
+
+The first report of an ECO repair round on the same top read setup
+-23.5 ps and hold -46.5 ps with the SDC read before the parasitics, and
++7.6 ps and -2.8 ps, sign-off's figures, in sign-off's order with the hold
+uncertainty at the tiles' clock pins (33-e1).
 
 ## Latest build: run 32
 
@@ -38,6 +69,9 @@ targets-test scan-shift top-image-final views flat`).
 |---|---|---|---|
 | `ymir_tile` | SIGNOFF PASS | none | 27 checks |
 | `ymir_led` | SIGNOFF PASS | none | 29 checks, DRC among them |
+
+The top's verdict holds for the tile's views of that run. With the mended
+views the top's `slack` check fails (hold -2.8 ps at FF, side run 33-v2).
 
 - Cause of run 31's misses: the router took the trunk's two west
   first-level nets round the register region (35.9 and 32.4 fF against
@@ -140,7 +174,7 @@ three beat places and the bridge's change.
 | tile die area | at most 9,970.1 um2 | 9,970.1 um2, 70.74 x 140.94 um (met; run 31's tile, signed off in run 32) | `signoff run`, goals |
 | SLVT share | at most 35% a level | tile 17.7%, top 15.3% of its own 49,213 cells, whole design 17.6% (met; run 32) | `scripts/check_targets.tcl` |
 | outline | 2:1, plain channels at most 12 um, die at most 228,542.1 um2 | 675.00 x 337.50 um (2.000, 227,812.5 um2), spine 53.46 um, channels 11.92 um, end strips 11.74 and 11.77 um (met; run 32) | `scripts/check_targets.tcl` |
-| top setup and hold after routing, SS and FF | 0 | setup +3.3 ps at SS, +163.6 ps at TT, +229.7 ps at FF; output setup +44.2 ps at SS; hold +3.9 ps at FF, +24.7 ps at SS (met; run 32). Run 31, before the skew round: setup -88.6 ps at SS (53 endpoints), `bs_ready` -13.3 ps, hold -7.2 ps at FF (191 input paths) | `runs/32-skew.rst` |
+| top setup and hold after routing, SS and FF | 0 | setup +3.3 ps at SS, +163.6 ps at TT, +229.7 ps at FF; output setup +44.2 ps at SS; hold +3.9 ps at FF, +24.7 ps at SS (met; run 32, through the tile's views of that run). With the mended views: setup +7.6 ps at SS, hold -2.8 ps at FF at 1 endpoint (not met; side run 33-v2). Run 31, before the skew round: setup -88.6 ps at SS (53 endpoints), `bs_ready` -13.3 ps, hold -7.2 ps at FF (191 input paths) | `runs/32-skew.rst` |
 | top slew, clock-pin slew, port skew | Liberty's limit, 60 ps, 55.6 ps | no pin over (260.2 ps at FF); clock pins 44.2 ps at TT; port skew 53.9 ps at SS, 51.6 at TT, 50.3 at FF (met; run 32). Run 31: 3 slew pins, port skew 68.6 ps at SS | `runs/32-skew.rst` |
 | top DRC, LVS, routing | clean | 0 router violations; LVS and routing clean; DRC clean on the deck's 463 of 2,312 windows, 507,849 markers in 18 stock rules aside (run 32) | `runs/32-skew.rst` |
 | top equivalence, gate simulation, structure, grid | clean | pass (run 32) | `runs/32-skew.rst` |
@@ -171,10 +205,20 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
   read.
 - `make signoff` ends in failure when a level or an own check fails
   (ab6cd3f).
-- Top setup, `bs_ready`, hold and slew: met at every corner in both modes (run 32:
-  setup +3.3 ps at SS, hold +3.9 ps at FF, no slew miss). The cause of
-  run 31's miss was the trunk's detour in the west (see the latest
-  build); the skew round, its routing and the trim mended it.
+- Top setup, `bs_ready` and slew: met at every corner in both modes (run
+  32: setup +3.3 ps at SS, no slew miss; +7.6 ps at SS with the mended
+  views, side run 33-v2). The cause of run 31's miss was the trunk's
+  detour in the west (see the latest build); the skew round, its routing
+  and the trim mended it.
+- Tile views against flat timing: the views carry the derated constraints
+  and the plain arrivals, over the clock's transition too, and sign-off
+  through them reads each path into a tile within 0.8 ps of flat timing
+  at FF and within 1.7 ps at SS on run 32's top (side run 33-v2).
+- The ECO stage's reading: the repair rounds, the skew round and the
+  trim read the parasitics, the SDC and the parasitics again, as sign-off
+  does, and the repair rounds keep the SDC's hold uncertainty at the
+  tiles' clock pins; their first report on run 32's top equals sign-off's
+  (side run 33-e1).
 - Top port skew: 53.9 ps at SS, 51.6 at TT, 50.3 at FF against
   55.6 ps (run 32; 68.6 ps at SS in run 31).
 - Top routing, LVS and DRC: 0 router violations and LVS clean (run 32);
@@ -199,17 +243,35 @@ nearest the planned 22,000 cells a tile (32,038 at 6, 33,767 at 8 and
 
 It stands in `signoff/pending` too.
 
-- Flat timing across both levels: hold -2.0 ps at FF in both modes at 1
-  endpoint across the tile boundary, `releaser/release_gain[7]` into
-  `tiles[6]` `release_gain_port[7]`, where the top's sign-off through the
-  tile's timing view meets hold at every corner; function setup met at
-  SS (+0.8 ps) and shift met (run 32). Run 31 read -85.0 ps setup and
-  -7.1 ps hold.
+- Top hold at FF and flat timing across both levels: hold -2.0 ps at FF
+  in both modes at 1 endpoint across the tile boundary,
+  `releaser/release_gain[7]` into `tiles[6]` `release_gain_port[7]`, in
+  flat timing (run 32), and -2.8 ps at sign-off with the mended views
+  (side run 33-v2); function setup met at SS (+0.8 ps) and shift met. The
+  cause, the tile's views, is mended in the flow, which has not yet laid
+  the top out with them. Run 31 read -85.0 ps setup and -7.1 ps hold.
 - One run: run 32's layout was built stage by stage over two sessions
   (run 31's tile and repair rounds, then the skew round), and the sign-off
   runs and own checks were started by hand; `make signoff` from a clean
-  checkout has not been run on this flow. The own checks `xcheck` and
-  `scan-shift-test` were last run in run 31, on the same RTL and tile.
+  checkout has not finished on this flow. It takes about 13 hours (tile
+  2 h, top to routing 3 h, repair rounds 4.6 h, skew round 2.1 h,
+  sign-off 1.3 h), longer than a working session. The own checks
+  `xcheck` and `scan-shift-test` were last run in run 31, on the same RTL
+  and tile.
+- The ECO stage's repair rounds load both corners in one session, where
+  sign-off picks the register that the port budgets count from one corner
+  at a time (`bitstream/head_data[107]` at SS and TT,
+  `registers/tile_rdata[0]` at FF on run 32's top). Their hold on the
+  top's own inputs therefore differs from sign-off's: `par_data[252]`
+  reads +7.2 ps in the round and +3.9 ps at sign-off (side run 33-e1),
+  within the stage's 15 ps hold margin.
+- The top's own hand-off views (`make views`) are written by
+  `write_timing_model` alone, so their setup and hold constraints leave
+  out the top's derates and their arcs hold the ideal clock transition,
+  as the tile's did before side run 33-v2.
+- The tile's slow view carries the latest arrivals only, so hold at SS on
+  paths out of a tile is read easier through it than in flat timing, by
+  the spread of the tile's output paths; flat timing checks it.
 - Own check `scan-shift-test`, case `cut`: it feeds the shift input of
   the middle flop of the tile's chain 0 from that flop's D net, so
   whether it cuts the chain depends on the chain order. On run 31's tile
@@ -224,11 +286,8 @@ It stands in `signoff/pending` too.
   only one latents leaf, and the port skew was met only by the trim's
   threshold-voltage swaps (53.9 ps at SS in the stage's session, 1.7 ps
   inside the limit).
-- The ECO stage's repair rounds (`eco.tcl`) read the SDC before the
-  parasitics, so their hold report for inputs is not sign-off's (+6.8
-  against -7.2 ps at FF on run 31's top). They were left unchanged, so
-  that run 32's layout is what `make` builds; the skew round reads them
-  in sign-off's order.
+- Run 32's layout is not what `make` now builds, since the tile's views
+  and the ECO stage changed after it (commit ca83487 builds it).
 - Tile outputs carry no load limit in the tile's view, so `flag_head`
   drives 31.7 fF at 210.7 ps (run 26); no buffer stands at the tile's
   pins.
@@ -307,8 +366,9 @@ on the placed tile and on the top's netlist. It then writes an abstract of
 the placed tile, floorplans the top on it in `build/ci_top_floorplan` and
 runs the top's floorplan and scan check on that floorplan, which must pass,
 and on broken copies of it, which must fail for their own reasons. Last,
-it joins two small timing views into tables over the input transition and
-must refuse a view that lacks a constraint (`make view-tables-test`), and
+it joins two small timing views into derated tables over the input and
+clock transitions and must refuse a view that lacks a constraint and
+measures that lack a transition (`make view-tables-test`), and
 the skew round's planner must plan a small case and refuse measures that
 lack an option (`make skew-plan-test`).
 
