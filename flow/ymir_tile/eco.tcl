@@ -30,11 +30,19 @@ report_check_types -max_slew -violators
 
 # Record every net's pins and their places, to find the nets that change
 set block [ord::get_db_block]
+# A cell's footprint is its master without the threshold-voltage flavour.
+# The kit draws the flavours alike, so a swap between them needs no
+# routing: rerouted for its swaps, run 33's tile lost 10.5 ps at SS on a
+# path that repair had not touched, behind a net of 29 loads.
+proc footprint {inst} {
+    regsub {_(L|R|SL)$} [[$inst getMaster] getName] "" name
+    return $name
+}
 proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[footprint $inst]"
     }
     return [lsort $pins]
 }
@@ -46,7 +54,7 @@ foreach net [$block getNets] {
 }
 set old_cells {}
 foreach inst [$block getInsts] {
-    dict set old_cells [$inst getName] [[$inst getMaster] getName]
+    dict set old_cells [$inst getName] [footprint $inst]
 }
 
 # Repair slew, setup and hold on the routed wires. New and resized cells
@@ -56,10 +64,11 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 global_route -start_incremental
 repair_design -verbose
-# Sign-off read an input path 6 ps slower than this stage's own extraction
-# did (-0.2 ps against +5.9 ps in sign-off run 15), so setup is repaired
-# with 12 ps to spare.
-repair_timing -setup -setup_margin 12 -verbose
+# Setup is repaired with 25 ps to spare, since the detailed router moves
+# untouched nets beside the changed ones: on run 33's tile a path that
+# repair had left at +5.6 ps came out at -4.9 ps, behind a rerouted net of
+# 29 loads, and run 31's tile lost 14.3 ps from repair to routing.
+repair_timing -setup -setup_margin 25 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
 # Delay the D input of each register that still misses hold at FF by whole
@@ -103,7 +112,7 @@ utl::info FLW 962 "ECO: $added hold buffers put in by hand, $skipped endpoints l
 set resized {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $old_cells $name] && [dict get $old_cells $name] ne [[$inst getMaster] getName]} {
+    if {[dict exists $old_cells $name] && [dict get $old_cells $name] ne [footprint $inst]} {
         dict set resized $name 1
     }
 }
@@ -148,8 +157,14 @@ global_connect
 check_placement
 
 # Write the database before extraction, which drops the router's patches,
-# then judge the result with the parasitics of the new wires
+# then judge the result with the parasitics of the new wires. Timing reads
+# them only from a file: without it, run 33's tile read its estimate
+# (+12.0 ps at SS) where sign-off read -4.9 ps.
 write_db $::env(ECO_OUTPUT)
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set eco_spef "[file rootname $::env(ECO_OUTPUT)].spef"
+write_spef $eco_spef
+read_spef -corner slow $eco_spef
+read_spef -corner fast $eco_spef
 report_worst_slack -max
 report_worst_slack -min
