@@ -67,8 +67,11 @@ repair_design -verbose
 # Setup is repaired with 25 ps to spare, since the detailed router moves
 # untouched nets beside the changed ones: on run 33's tile a path that
 # repair had left at +5.6 ps came out at -4.9 ps, behind a rerouted net of
-# 29 loads, and run 31's tile lost 14.3 ps from repair to routing.
-repair_timing -setup -setup_margin 25 -verbose
+# 29 loads, and run 31's tile lost 14.3 ps from repair to routing. Repair
+# only sizes cells and swaps pins: a new buffer is timed on the global
+# routes, and with this margin rebuffering stopped the stage on a net
+# whose global route reached 1 of its 5 pins (RSZ-0074).
+repair_timing -setup -setup_margin 25 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
 # Delay the D input of each register that still misses hold at FF by whole
