@@ -141,13 +141,21 @@ FF (``runs/09-tile-signoff-2.rst``). Repair keeps every slew 10% under its
 limit (``SLEW_MARGIN``), since routing added up to 6% in run 12.
 
 The ECO stage (``make tile-eco``, ``eco.tcl``) works on the routed
-database. It reads the flow's parasitics at both corners, runs
-``repair_design``, setup repair and hold repair, and then puts whole delay
-buffers (``BUFx2_ASAP7_75t_R``, about 11 ps at FF) in front of each
-register still short of hold where the setup slack at SS pays for twice
-their delay. It reroutes the nets whose pins changed or moved, places fill
-again and has the flow write the final report, parasitics and GDS. The
-timing views are written from its result.
+database. It reads the flow's parasitics at both corners, around the SDC
+as sign-off does, runs ``repair_design``, setup repair with 25 ps to spare
+by sizing and pin swaps only (rebuffering times new nets on global routes,
+and stopped the stage on RSZ-0074 at this margin) and hold repair, and then puts whole delay buffers (``BUFx2_ASAP7_75t_R``,
+about 11 ps at FF) in front of each register still short of hold where
+the setup slack at SS pays for twice their delay. It reroutes the nets
+whose pins changed or moved, where a swap between threshold-voltage
+flavours counts as no change, places fill again, reports on the
+parasitics extracted from the new wires and has the flow write the final
+report, parasitics and GDS. The timing views are written from its result.
+The margin covers the nets that the detailed router moves beside the
+changed ones: with 12 ps, run 33's tile came out of routing at -4.9 ps at
+SS on a path that repair had left at +5.6 ps, behind a rerouted net of 29
+loads, while the stage's report, then read from its estimate, gave
++12.0 ps.
 
 Top
 ---
@@ -816,8 +824,8 @@ finds 1.165 times its wire capacitance on the top's nets (1.19 on nets of
 broadcast from ``bitstream/beat_data[64]`` into ``tiles[14]`` through 15
 repeaters, the repeater stages take 829.7 ps routed against 770.9 ps on
 the estimate. The tile's ECO stage reads its parasitics the same way and
-has the same gap (its log warns EST-0027); its result passes sign-off,
-so it was left unchanged. A third round with the estimate's signal wire
+has the same gap (its log warns EST-0027), for which it repairs setup
+with 25 ps to spare. A third round with the estimate's signal wire
 capacitance scaled by the ratio that the round measures on its own routed
 database (side run 30-e1, outside the flow) read +15.3 ps after repair and
 -26.4 ps once routed, 41.7 ps apart against 68.2 ps without the scale,

@@ -103,11 +103,38 @@ hold on the top's own inputs still differs: ``par_data[252]`` reads
 +7.2 ps in the round and +3.9 ps at sign-off, within the stage's 15 ps
 hold margin.
 
+The tile's ECO stage (33-t1)
+----------------------------
+
+``make tile-final`` then ``make signoff`` from a clean clone (``build/``
+linked to an empty folder) rebuilt the tile to its finished database
+identical to run 31's (the parasitics differ only in their date line), and
+the tile's ECO stage, now reading the SDC between the parasitics, repaired
+from -0.69 ps to +12.0 ps on its estimate and routed 284 nets again. Its
+report after routing still read the estimate. A sign-off run of that tile
+(``--out build/signoff/preview34-tile``, 4 jobs) passed every check but
+``slack``: setup -4.9 ps at SS at 2 of 10,352 endpoints,
+``loop.s2_range[6]`` into ``loop.s3_difference[23]``, a path that read
++5.6 ps before the ECO and that repair did not touch. Only the wire from
+``place5267`` (29 loads) to ``_37843_`` changed, and the NOR2's delay rose
+from 107.9 to 116.4 ps. The stage rerouted every net of a cell that took
+another threshold voltage; counted as no change, as at the top, 44 nets
+were routed again and the path still came out at -4.86 ps, since the
+detailed router moves untouched nets beside the changed ones. Run 31's
+tile had lost 14.3 ps the same way (+14.4 ps on the estimate, +0.1 ps at
+sign-off). With 25 ps to spare, setup repair rebuffered and stopped the
+stage on a net whose global route reached 1 of its 5 pins (RSZ-0074,
+``make signoff`` of 1acae09). The stage now repairs setup with 25 ps to
+spare by sizing and pin swaps only, counts a flavour swap as no change,
+and reports on the extracted parasitics.
+
 What changed in the flow
 ------------------------
 
 - Tile views: derated constraints and plain arrivals, over the clock's
   transition (``TILE_VIEW_CLOCK_SLEWS``, ``TILE_VIEW_LOADS``).
+- The tile's ECO stage: setup margin 25 ps by sizing and pin swaps
+  only, flavour swaps not rerouted, report on the extracted parasitics.
 - ``eco.tcl`` of both levels, ``skew.tcl`` and ``skew_trim.tcl`` read the
   parasitics, the constraints and the parasitics again. The top's stage
   sets the SDC's hold uncertainty at the tiles' clock pins

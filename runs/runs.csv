@@ -123,3 +123,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 33-v1,top,signoff,8.2,0.0,1.1,,,49213,,"--only slack,clocks on run 32's routed top with tile views carrying the derates: both pass; hold +1.1 ps at FF at release_gain[7] into tiles[6]"
 33-v2,top,signoff,7.6,0.0,-2.8,,,49213,,"--only slack,clocks,electrical on run 32's routed top with the mended tile views (derates and clock transition): hold -2.8 ps at FF at 1 endpoint (release_gain[7] into tiles[6], flat -2.0); clocks and electrical pass"
 33-e1,top,eco,7.6,0.0,-2.8,,,,,"first report of an ECO repair round on run 32's top: parasitics, SDC, parasitics and the SDC's hold uncertainty at the tiles' pins equal sign-off; with the SDC first: setup -23.5 ps, hold -46.5 ps"
+34,tile,eco,-0.52,,7.06,,0,,,"make signoff of 88b63df from a clean clone, in progress: tile stages equal run 31's; ECO stage (margin 25 ps, sizing and pin swaps, 182 nets rerouted) routed -0.52 ps at SS at loop.s3_difference[127]; at 236f11a (margin 12) -4.86 ps, at 1acae09 stopped on RSZ-0074"

@@ -23,8 +23,11 @@ flat timing. The ECO stage's repair rounds now read the parasitics and the
 constraints in sign-off's order, with the hold uncertainty at the tiles'
 clock pins, and their report equals sign-off's on run 32's top (side run
 33-e1). The views are inputs of the top's synthesis, so the top must be
-laid out again with both changes; that build, one `make signoff` from a
-clean checkout, has not finished.
+laid out again with both changes. That build, run 34, one `make signoff`
+from a clean checkout, has not finished (`runs/34-build.rst`): the tile
+repeats run 31's up to its ECO stage, which now reads as sign-off does and
+leaves setup at -0.52 ps at SS at one endpoint, and the top had reached
+synthesis.
 
 Release 1.0 (commit 4f79efc, run 28) was `make signoff` from a clean
 checkout with an empty build folder: the tile gave SIGNOFF PASS, the top
@@ -265,6 +268,12 @@ It stands in `signoff/pending` too.
   top's own inputs therefore differs from sign-off's: `par_data[252]`
   reads +7.2 ps in the round and +3.9 ps at sign-off (side run 33-e1),
   within the stage's 15 ps hold margin.
+- Tile setup after its ECO stage in run 34: -0.52 ps at SS at
+  `loop.s3_difference[127]` (1 endpoint, the next +1.96 ps), although
+  setup repair reached +25.0 ps on its estimate; the nets that the
+  detailed router moves beside the changed ones cost up to 25 ps on the
+  subtractor's paths. Run 31's tile, repaired with the SDC read before the
+  parasitics, signed off at +0.1 ps.
 - The top's own hand-off views (`make views`) are written by
   `write_timing_model` alone, so their setup and hold constraints leave
   out the top's derates and their arcs hold the ideal clock transition,
